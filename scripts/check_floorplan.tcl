@@ -175,6 +175,19 @@ foreach inst [$block getInsts] {
 }
 verdict keep_out [expr {$intruders == 0}] "$intruders placed cells inside macro halos"
 
+# rows, and so the Metal1 rails and fillers, stop at the halos
+set row_intruders 0
+foreach row [$block getRows] {
+    set box [box_um [$row getBBox]]
+    foreach keepout $halo_boxes {
+        if {[overlaps $box $keepout]} {
+            incr row_intruders
+            break
+        }
+    }
+}
+verdict rows [expr {$row_intruders == 0}] "$row_intruders rows run into macro halos"
+
 # pad sides
 lassign $die die_x0 die_y0 die_x1 die_y1
 # seal ring offset, bond pad and pad cell

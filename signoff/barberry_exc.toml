@@ -131,6 +131,12 @@ name = ["dac_data[0]", "dac_data[1]", "dac_data[2]", "dac_data[3]", "dac_data[4]
 modes = ["shift"]
 output_ns = [0.0, 18.5]
 
+# the SPI output register in the test modes
+
+[[timing.offset]]
+name = ["u_core/u_spi_regs/shift_out*"]
+reason = "the SPI output register shifts on the falling edge of the SPI clock; in the test modes that clock is core_clk through the SPI clock multiplexer, whose branch is balanced on spi_sclk for function, so the register is clocked about 1 ns after the core leaves, and spi_miso is strobed in capture by its own register's edge"
+
 # scan lockup latch ahead of the falling-edge SPI output register
 
 [[allow]]

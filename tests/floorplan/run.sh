@@ -26,7 +26,7 @@ else
     failed=$((failed + 1))
 fi
 
-for case in rotated_macro:orientation pad_side:pad_side no_halo:halo; do
+for case in rotated_macro:orientation pad_side:pad_side no_halo:halo rows_under_macro:rows; do
     name=${case%%:*}
     rule=${case##*:}
     output=$(check tests/cases/floorplan_$name.tcl)
