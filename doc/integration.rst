@@ -56,8 +56,8 @@ Power-up and reset
    ``test_mode`` tied low on the board.
 #. Start ``core_clk`` and ``strm_clk``, and keep ``rst_n`` low for at least 4
    cycles of each after both run.
-#. Release ``rst_n`` with ``spi_cs_n`` still high, and release
-   ``jtag_trst_n``.
+#. Release ``rst_n`` with ``spi_cs_n`` still high for at least 3 more core
+   cycles, and release ``jtag_trst_n`` while ``jtag_tms`` is high.
 #. Over SPI, write TX_MODE, NCO_FREQ and IRQ_EN, keep BB_PERIOD at 1800, then
    set TX_EN. TX_MODE must be written before the content server sends its
    first block.

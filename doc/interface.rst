@@ -353,8 +353,11 @@ reset             asserted, released       clears                           port
 ``spi_cs_n`` high at once, at once         the SPI shift state              ``spi_miso`` 0                               1 ``spi_sclk`` period (100 ns)
 ================= ======================== ================================ ============================================ ============================================
 
-``spi_cs_n`` must be high across the release of ``rst_n``, and the first frame
-after the release is taken in full. No port accepts a transfer while the logic
+``spi_cs_n`` must be high across the release of ``rst_n`` and for at least 3
+core cycles after it, since the SPI shift side is released by the core's
+synchronized reset, and the first frame after that is taken in full.
+``jtag_trst_n`` must rise while ``jtag_tms`` is high, so that the controller
+stays in Test-Logic-Reset at the first ``jtag_tck`` edge. No port accepts a transfer while the logic
 behind it is in reset: SPI frames during ``rst_n`` have no effect, and
 ``strm_ready`` rises no earlier than the second rising ``strm_clk`` edge after
 the release of ``rst_n`` or ``strm_rst_n``. A byte offered in the first cycle

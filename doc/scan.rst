@@ -154,6 +154,13 @@ is the Manhattan length from the scan-input pad through the flops to the
 scan-output pad, before routing. The longest chain is 2.1% longer than the
 shortest, within the 5% that the specification allows.
 
+Resets in test mode
+-------------------
+
+In test mode every reset synchronizer is bypassed and ``rst_n`` reaches the
+registers' reset pins directly. The tester holds ``rst_n`` high through shift
+and capture and changes it only while the clocks are stopped.
+
 Checks
 ------
 

@@ -1,4 +1,4 @@
-include = ["signoff/barberry_exc.limits.toml", "signoff/power_$variant.toml"]
+include = ["signoff/barberry_exc.limits.toml", "signoff/power_$variant.toml", "signoff/crossings.toml"]
 name = "barberry_exc-$variant"
 design = "design.json"
 patience = 6
@@ -187,3 +187,10 @@ module = "frame_bld_trig_rom"
 text = ["9'd7: begin", "9'd9: begin", "9'd11: begin", "9'd13: begin", "9'd19: begin", "9'd25: begin", "9'd31: begin", "9'd59: begin", "9'd67: begin", "9'd69: begin", "9'd79: begin", "9'd81: begin", "9'd85: begin", "9'd89: begin", "9'd95: begin", "9'd99: begin", "9'd105: begin", "9'd257: begin", "9'd258: begin", "9'd259: begin", "9'd262: begin", "9'd263: begin", "9'd265: begin", "9'd267: begin", "9'd269: begin", "9'd271: begin", "9'd273: begin", "9'd274: begin", "9'd277: begin", "9'd279: begin", "9'd281: begin", "9'd283: begin", "9'd285: begin", "9'd286: begin", "9'd287: begin", "9'd289: begin", "9'd291: begin", "9'd292: begin", "9'd293: begin", "9'd297: begin", "9'd298: begin", "9'd299: begin", "9'd300: begin", "9'd301: begin", "9'd302: begin", "9'd305: begin", "9'd306: begin", "9'd307: begin", "9'd310: begin", "9'd311: begin", "9'd315: begin", "9'd316: begin", "9'd317: begin", "9'd319: begin", "9'd321: begin", "9'd323: begin", "9'd325: begin", "9'd326: begin", "9'd327: begin", "9'd329: begin", "9'd330: begin", "9'd331: begin", "9'd334: begin", "9'd335: begin", "9'd336: begin", "9'd337: begin", "9'd339: begin", "9'd341: begin", "9'd342: begin", "9'd345: begin", "9'd346: begin", "9'd347: begin", "9'd349: begin", "9'd350: begin", "9'd351: begin", "9'd353: begin", "9'd354: begin", "9'd355: begin", "9'd357: begin", "9'd359: begin", "9'd361: begin", "9'd362: begin", "9'd363: begin", "9'd366: begin", "9'd369: begin", "9'd370: begin", "9'd371: begin", "9'd373: begin", "9'd374: begin", "9'd375: begin", "9'd377: begin", "9'd378: begin", "9'd379: begin", "9'd381: begin", "9'd382: begin", "default: begin"]
 reason = "phases of the whole first octant that no frequency, time or gain reference of modes A and B at occupancies 0 to 5 uses (ETSI ES 201 980, clause 8.4)"
 
+
+# layout decks
+# Over 10,000 cells a release runs the kit's main rules without the extra
+# ones, and so does every run here: the extra front-end rules ran for over an
+# hour flat on the whole die without finishing.
+[decks]
+extra_rules = false
