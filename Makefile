@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/barberry_exc.toml
 
-.PHONY: all lint check units vectors bench mutants early signoff signoff-shift ci clean
+.PHONY: all lint check units vectors bench mutants early signoff ci clean
 
 all: grt
 
@@ -32,9 +32,22 @@ mutants:
 early: build/flow/place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb --out build/signoff/early
 
+# The whole check on the final layout, the shift peak's power and IR drop,
+# the test modes' power, then the project's own checks on the same database.
+# Every step runs, and the target fails if any did.
 signoff: final
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/func
-	$(SIGNOFF) run $(CONFIG) -D variant=shift --only power,ir --out build/signoff/shift
+	@mkdir -p build/signoff; start=$$(date +%s); status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/func || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=shift --only power,ir --out build/signoff/shift || status=1; \
+	for variant in capture bist; do \
+	    $(SIGNOFF) run $(CONFIG) -D variant=$$variant --only power --out build/signoff/$$variant || status=1; \
+	done; \
+	for check in measure scan-sim xcheck-netlist bist-sim dac-timing; do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check NETLIST=build/flow/final.odb || status=1; \
+	done; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, exit $$status"; \
+	exit $$status
 
 ci:
 	bash .ci/run

@@ -20,3 +20,15 @@ scan-sim:
 
 checks-selftest:
 	bash scripts/checks_selftest.sh
+
+# memory bist through the tap, and the dac window for the board
+SPEF_DIR ?= build/signoff/func/parasitics
+DAC_SPEF ?= $(firstword $(wildcard $(SPEF_DIR)/slow*.spef)) $(firstword $(wildcard $(SPEF_DIR)/fast*.spef))
+
+.PHONY: bist-sim dac-timing
+
+bist-sim:
+	bash scripts/bist_sim/run.sh $(DATABASE)
+
+dac-timing:
+	bash scripts/dac_timing/run.sh $(DATABASE) $(DAC_SPEF)

@@ -63,5 +63,14 @@ expect scan_sim_no_chains fail 'no chains' \
 expect scan_sim_no_list fail 'no chain list' \
   bash scripts/scan_sim/run.sh tests/cases/scan_short_chain.v "$log/missing.chains"
 
+# memory bist, on a tap that reports no fault
+expect bist_sim_blind fail 'u_ci_mem0 +FAIL bit 0, expected 1' \
+  env BIST_BUILD="$log/bist_sim" bash scripts/bist_sim/run.sh tests/cases/bist_blind.v
+
+# dac window, with dac_clk behind eight delay cells
+expect dac_late_clock fail '^FAIL slow: dac_data\[0\] hold margin -' \
+  env MEASURE_TOP=dac_late_clock DAC_SDC=tests/cases/dac_late_clock.sdc DAC_BUILD="$log/dac_timing" \
+  bash scripts/dac_timing/run.sh tests/cases/dac_late_clock.v
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

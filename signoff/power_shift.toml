@@ -1,3 +1,5 @@
 [power]
 workload = "test=shift"
 mode = "shift"
+from_ns = "shift_from_ns"
+to_ns = "shift_to_ns"
