@@ -22,10 +22,10 @@ reason = "strm_rst_n clears the stream side's byte state through rst_sync u_strm
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_mbist.func_hold"]
+from = ["u_core.u_mbist.busy"]
 to = ["u_core.u_clkrst.u_strm_ptr_rst.*", "u_core.u_clkrst.u_strm_byte_rst.*"]
 modes = ["func", "bist"]
-reason = "a BIST run resets the stream side with the core side, so that the FIFO pointers stay equal; func_hold asserts both strm_clk reset synchronizers at once and they release it after two strm_clk edges"
+reason = "a BIST run resets the stream side with the core side, so that the FIFO pointers stay equal; the BIST busy register, which also holds the functional units, asserts both strm_clk reset synchronizers at once and they release it after two strm_clk edges"
 
 [[crossing]]
 scheme = "other"
@@ -71,6 +71,13 @@ reason = "the core side reads only entries below the synchronized write pointer,
 # SPI register port
 
 [[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_regs.*"]
+to = ["scan_lockup_*"]
+modes = ["func", "bist"]
+reason = "the lockup latch carries only scan data, from the flop that the stitch puts ahead of it, into the SCD pin of the SPI output register, which no flop selects while test_mode is 0"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_spi_regs.rd_req", "u_core.u_spi_regs.wr_req", "u_core.u_spi_regs.rd_ack"]
 modes = ["func", "bist"]
@@ -88,13 +95,6 @@ from = ["u_core.u_spi_regs.rd_hold"]
 modes = ["func", "bist"]
 reason = "rd_hold is loaded in the cycle that toggles the acknowledge and held until the next read request; shift_out takes it at the end of the dummy byte only while the synchronized acknowledge equals rd_req"
 
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_spi_regs.underrun_low"]
-to = ["scan_lockup_*"]
-modes = ["func", "bist"]
-reason = "the lockup latch carries only scan data into the SCD pin of the SPI output register, which no flop selects while test_mode is 0"
-
 # TAP and BIST
 
 [[crossing]]
@@ -109,5 +109,5 @@ reason = "CHECK and the macro index are written at the Update-DR that toggles st
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_mbist.done", "u_core.u_mbist.fail", "u_core.u_mbist.func_hold"]
-reason = "BIST status levels (DONE, FAIL, and BUSY, which synthesis shares with func_hold) into a two-stage sync_2ff on jtag_tck; the FAIL bits settle at least two core cycles before DONE rises"
+from = ["u_core.u_mbist.done", "u_core.u_mbist.fail", "u_core.u_mbist.busy"]
+reason = "BIST status levels (DONE, FAIL and BUSY) into a two-stage sync_2ff on jtag_tck; the FAIL bits settle at least two core cycles before DONE rises"
