@@ -34,10 +34,11 @@ early: build/flow/place.odb
 
 # The whole check on the final layout, the shift peak's power and IR drop,
 # the test modes' power, then the project's own checks on the same database.
-# Every step runs, and the target fails if any did.
+# Every step runs, and the target fails if any did. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv, the figures that later runs are held to.
 signoff: final
 	@mkdir -p build/signoff; start=$$(date +%s); status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/func || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/func || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D variant=shift --only power,ir --out build/signoff/shift || status=1; \
 	for variant in capture bist; do \
 	    $(SIGNOFF) run $(CONFIG) -D variant=$$variant --only power --out build/signoff/$$variant || status=1; \
