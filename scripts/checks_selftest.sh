@@ -47,6 +47,8 @@ expect scan_chain_count fail '^scan_chain_count +2 .*FAIL' \
   measure MEASURE_DB=tests/cases/scan_short_chain.v
 expect scan_chain_balance fail '^scan_chain_balance_pct +66\.67 .*FAIL' \
   measure MEASURE_DB=tests/cases/scan_short_chain.v
+expect scan_group_balance fail '^scan_group_balance_pct +1_groups .*FAIL' \
+  measure MEASURE_DB=tests/cases/scan_short_chain.v
 script=clock_tree
 expect clock_insertion fail '^core_clk_insertion_ns_slow .*FAIL' \
   measure MEASURE_DB=tests/cases/clock_tree_slow.v MEASURE_TOP=clock_tree_slow MEASURE_SDC=tests/cases/clock_tree_slow.sdc

@@ -193,6 +193,7 @@ if {[llength $flops] == 0} {
 
 # chains from the scan-in ports
 set lengths {}
+set group_flops {}
 set chained 0
 set wrong_ports 0
 set mixed_clocks 0
@@ -216,6 +217,8 @@ foreach inst $flops {
     puts [format "  chain %-14s -> %-14s %6d flops behind %s" $scan_in $scan_out $length [join $clocks ", "]]
     if {![regexp {^strm_data\[(\d)\]$} $scan_in -> index] || $scan_out ne "dac_data\[$index\]"} {
         incr wrong_ports
+    } else {
+        dict incr group_flops [expr {$index / 2}] $length
     }
     if {[llength $clocks] != 1} {
         incr mixed_clocks
@@ -248,4 +251,17 @@ report_figure scan_chain_balance_pct [format %.2f $spread] <=5.00 [expr {$spread
 report_figure scan_chain_port_mismatches $wrong_ports 0 [expr {$wrong_ports ? "FAIL" : "PASS"}]
 report_figure scan_chain_mixed_clocks $mixed_clocks 0 [expr {$mixed_clocks ? "FAIL" : "PASS"}]
 report_figure scan_chain_without_port $loose 0 [expr {$loose ? "FAIL" : "PASS"}]
+
+# scan groups, two chains each, equal within 2%
+set groups [dict size $group_flops]
+if {$groups == 4} {
+    set sizes [dict values $group_flops]
+    set group_spread [expr {100.0 * ([tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes])
+                           / [tcl::mathfunc::min {*}$sizes]}]
+    puts "  group flops [lmap g [lsort -integer [dict keys $group_flops]] {dict get $group_flops $g}]"
+    report_figure scan_group_balance_pct [format %.2f $group_spread] <=2.00 \
+        [expr {$group_spread <= 2.0 ? "PASS" : "FAIL"}]
+} else {
+    report_figure scan_group_balance_pct "${groups}_groups" <=2.00 FAIL
+}
 finish
