@@ -132,27 +132,28 @@ Current chains
 --------------
 
 The lengths follow from the group sizes, since a chain never leaves its group.
-The figures below are from the stitch of the current placement (5,716 scan
-flops in groups of 1,422 to 1,460).
+The figures below are from the stitch of commit 37df138 (5,668 scan flops in
+groups of 1,399, 1,426, 1,423 and 1,420, 1.93% apart).
 
-======= ====== ======== ============== ============ =========================================
-chain   group  flops    hold delay     wire (um)    last flop
-======= ====== ======== ============== ============ =========================================
-0       0      711      none           18,647       ``u_ifft/u_engine/gather_im[0][94]``
-1       0      711      none           33,788       ``u_ifft/u_engine/gather_re[1][121]``
-2       1      725      none           33,494       ``u_ifft/u_fft_mem2/bist_dout[45]``
-3       1      725      2 cells        30,079       ``u_cell_ilv/u_ci_mem1/bist_dout[63]``
-4       2      712      none           25,147       ``u_ifft/u_engine/u_kernel/d_re_q1[1]``
-5       2      712      2 cells, latch 31,602       ``u_upconv/u_mult_i/low_product[19]``
-6       3      710      none           28,857       ``u_upconv/u_mult_q/product[19]``
-7       3      710      none           25,079       ``u_upconv/u_mult_q/low_product[25]``
-======= ====== ======== ============== ============ =========================================
+======= ====== ======== ============ =========================================
+chain   group  flops    wire (um)    last flop
+======= ====== ======== ============ =========================================
+0       0      699      17,072       ``u_ifft/u_engine/gather_re[0][123]``
+1       0      700      33,831       ``u_ifft/u_engine/gather_re[1][95]``
+2       1      713      34,032       ``u_ifft/u_fft_mem2/bist_dout[63]``
+3       1      713      30,165       ``u_cell_ilv/u_ci_mem1/bist_dout[63]``
+4       2      711      25,987       ``u_ifft/u_engine/u_kernel/d_im_q1[0]``
+5       2      712      30,680       ``u_upconv/u_mult_i/low_product[21]``
+6       3      710      27,388       ``u_upconv/u_mult_q/product[20]``
+7       3      710      24,738       ``u_upconv/u_mult_q/product[26]``
+======= ====== ======== ============ =========================================
 
 Chain 3 holds the stream interface's flops on ``strm_clk`` and chain 5 the
 SPI registers, with the 32 falling-edge flops behind ``scan_lockup_5``. Wire
 is the Manhattan length from the scan-input pad through the flops to the
-scan-output pad, before routing. The longest chain is 2.1% longer than the
-shortest, within the 5% that the specification allows.
+scan-output pad, before routing. The longest chain is 2.0% longer than the
+shortest, within the 5% that the specification allows, and ``make measure``
+holds the groups to 2%.
 
 Resets in test mode
 -------------------
