@@ -1,5 +1,5 @@
 [power]
-workload = "test=bist_peak"
+workload = "+test=bist_peak"
 mode = "bist"
 from_ns = "bist_from_ns"
 to_ns = "bist_to_ns"

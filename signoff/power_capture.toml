@@ -1,5 +1,5 @@
 [power]
-workload = "test=capture"
+workload = "+test=capture"
 mode = "capture"
 from_ns = "capture_from_ns"
 to_ns = "capture_to_ns"
