@@ -13,3 +13,8 @@ detailed-route-and-gds,route,0.774,0.000,-0.039,0,0,957851
 detailed-route-and-gds,final,0.774,0.000,-0.039,0,not run,957851
 signoff-first-pass,signoff,-2.552,not read,-0.609,0,700820,957851
 signoff-first-pass-eco,signoff,0.153,0.000,0.062,0,not run,961441
+rtl-changes-and-placement-9de9757,place,-1.996,-23.930,-0.453,not run,not run,not read
+rtl-changes-and-placement-9b7480e,place,-1.995,-23.978,-0.449,not run,not run,not read
+second-pass-eco-9de9757,signoff,0.264,not read,0.081,0,not run,961000
+second-pass-9fe7013,signoff,0.173,not read,-0.006,0,0,962460
+second-pass-f2bd518,signoff,0.296,not read,0.068,0,0,960155

@@ -9,40 +9,54 @@ anywhere from 0.15 to 26.1 MHz. The chip is one flat level, `barberry_exc`: a
 ring of 72 pads around a core of about 62,000 cells and eight SRAMs, with scan
 in four staggered shift-clock groups, memory BIST and a JTAG TAP.
 
-![routed layout](runs/detailed-route.png)
+![routed layout](runs/second-pass-routed.png)
 
-The design is **not signed off**. It is routed to a GDS with seal ring and
-metal fill, and the first sign-off pass (`runs/signoff-first-pass.rst`)
-shows the open items listed below and in `signoff/pending`.
+The design is **not signed off**. The whole sign-off run on the GDS of
+commit f2bd518 ends in SIGNOFF FAIL: 27 checks pass, `electrical` fails on two nets (listed as pending only after the run), and `routing` is open on the locked top-layer limit, with the misses listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Layout figures come from the flow run of commit 89ce02c (RTL of commit
-d593a65), recorded in `runs/detailed-route-and-gds.rst`. Sign-off figures come
-from the pass recorded in `runs/signoff-first-pass.rst`: timing, power and IR
-drop on the database after the ECO script of commit a5c251f, the decks on the
-GDS from before the ECO. Bench, coverage and mutant figures come from
-`make mutants` on commit 89ce02c.
+Every figure below comes from one run: `make signoff SIGNOFF_FLAGS=--record`
+in a clean checkout of commit f2bd518 (RTL of commit bd12351, flow of commit
+37df138), recorded in `runs/second-pass.rst`. The flow ran from synthesis to
+the ECO stage with `make eco` in the same checkout first.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.153 ns worst over every mode and corner after the ECO | sign-off pass, ECO database |
-| hold | 50 ps uncertainty, slow and fast corners | +0.062 ns worst over every mode and corner after the ECO (-0.609 ns before) | sign-off pass, ECO database |
-| core insertion delay | at most 3.5 ns from the pad | 3.306 ns latest leaf, slow corner (tree of the previous run) | runs/clock-tree-and-route.rst |
-| DAC window | data 0 to 4.05 ns after `dac_clk` at the pins | setup +1.04 ns slow, hold +0.14 ns fast (previous run) | runs/clock-tree-and-route.rst |
-| utilization | 53% | 54.0% | `make measure` on the routed database |
-| routing | no violation, no overflow | 0 router violations, 0 overflow; 46 port pins above Metal5 | flow, route stage; sign-off pass |
-| DRC, LVS | no marker, every pin on its net | Metal1 at the SRAM edges (M1.b, M1.e, LVS macro-edge faults); no Activ fill | sign-off pass, decks |
-| scan chains | 8, two per group, within 5% | 8 chains of 710 to 725 flops (2.1%) | `make measure` |
-| scan groups | flops equal within 2% | 1,422 to 1,460 (2.7%) | runs/detailed-route-and-gds.rst |
-| hold-buffer area | under 8% of cell area | 0.52% | `make measure` |
-| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak), func and shift | func 0.91% at 107 mW; shift not run | sign-off pass, ECO database |
-| DAC samples per cycle | 1.0 in service and at the stress rate | 1.0 and 1.0 | `make bench` |
-| bench runs | all pass | 9 of 9, plus 5 of 5 in the second bench | `make mutants` |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches (89.3% and 86.8% before excluding unreachable table rows) | `make mutants` |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 17 of 20 | `make mutants` |
-| cells | about 32,000 planned | 62,090 synthesized, 64,667 placed | sign-off size, flow |
+| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.296 (func, capture and BIST, slow corner) ns worst over every mode and corner | sign-off `slack` |
+| hold | 50 ps uncertainty, slow and fast corners | +0.068 (shift and capture, fast corner) ns worst over every mode and corner | sign-off `slack` |
+| placement timing | within 5% of the period (-0.58 ns) | register paths +0.446 ns, `spi_miso` -0.559 ns; the 16 DAC outputs -1.995 ns with ideal clocks (see below) | runs/rtl-changes-and-placement.rst |
+| core insertion delay | at most 3.5 ns from the pad, slow corner | 2.935 ns | `make measure` |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the mean | pass in all four modes | sign-off `clocks` |
+| SRAM clock lead (B2) | about 0.75 ns ahead of the registers, slow | 0.055 to 1.034 ns ahead of the mean register arrival | `make measure` |
+| DAC window (B3) | data changes mid-window (0 to 4.05 ns after `dac_clk`) at both corners | slow 0.825 to 2.919 ns (centre 1.87), fast 0.161 to 1.246 ns (centre 0.70, early); hold margin 0.121 ns fast | runs/dac-timing.rst |
+| utilization | 53% | 54.0% | `make measure` |
+| routing | no violation, no overflow, signals up to Metal5 | 0 router violations, 0 overflow; 46 port pins on TopMetal2 | flow; sign-off `routing` |
+| DRC, LVS | no marker, every pin on its net | DRC 0 markers (591 rules and density, extra rules left out as at a release); LVS 0 opens, 0 shorts, 0 faults at any macro edge | sign-off `drc`, `lvs` |
+| scan chains | 8, two per group, within 5% | 699 to 713 flops (2.0%); shift simulation through all 8 passes | `make measure`, `make scan-sim` |
+| scan groups | flops equal within 2% | 1,399 to 1,426 (1.93%) | `make measure` |
+| hold-buffer area | under 8% of cell area | 0.76% | `make measure` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 5.00 um, 0 violations | `make measure` |
+| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.56% at 106.2 mW, shift 0.22% at 45.8 mW, capture 0.71% at 104.2 mW, BIST 0.76% at 105.4 mW (VDD, typical corner) | sign-off `ir` |
+| test-mode power (L5) | capture and BIST below the functional peak | totals below func (capture 104.2, BIST 105.4 against 106.2 mW), but without the pads capture (88.7 mW) and BIST (96.6 mW) draw more from the core rail than func (66.5 mW); their IR drop stays under the limit | sign-off `power` per variant |
+| equivalence, RTL comparison | final netlist equal to the synthesized one and to the RTL | both pass; 27 of 19,285 points of the RTL comparison on random cycles | sign-off `equiv`, `rtl` |
+| crossings | every crossing listed with its scheme | 23 of 23 items pass | sign-off `crossings` |
+| gate-level simulation | every bench run on both netlists | 18 of 18 | sign-off `gatesim` |
+| four-state simulation | no control output unknown after reset | 0 unknown samples on the final netlist | `make xcheck-netlist` |
+| memory BIST on the final netlist | pass, and a forced fault found | 2 of 2 (pass, and FAIL on the forced macro) | `make bist-sim` |
+| DAC samples per cycle | 1.0 in service and at the stress rate | 1.0 and 1.0 | sign-off `bench` |
+| bench runs | all pass, under 40 s together | 9 of 9, plus 7 of 7 in the second bench; 41 s in the CI run (over 40 s) | sign-off `bench` |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches (93.7% and 92.9% by the main bench alone) | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the main bench alone 76.7% and 90% | sign-off `mutants` |
+| cells | about 32,000 planned | 62,484 synthesized (52,887 logic cells, 5,752 registers); 960,155 um2 of cells after the ECO | sign-off `size` |
 | CIC order | 5 planned, 4 to 6 accepted | 4, the nearest to the planned cell count | runs/first-synthesis.rst |
+
+At the placement stage the clocks are ideal, so the forwarded `dac_clk`
+reaches its pin without the 3.7 ns of its own pad, against which the DAC
+window is counted. The 16 DAC outputs therefore read -1.995 ns there, and
+meet setup once the tree is built. Every other endpoint is within the 5%
+bound.
 
 ## Building
 
@@ -54,22 +68,22 @@ sign-off command `signoff`, which the project needs and does not contain.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make check` |
-| `make check` | unit tests, the bench check, the flow to global placement, the early sign-off check, the floorplan and scan check, and the project checks on bad inputs |
+| `make check` | unit tests, the bench with coverage and mutants, the flow to global placement, the early sign-off check, the floorplan and scan check, and the project checks on bad inputs |
 | `make units` | every unit test against its model |
-| `make bench` | `signoff run --only lock,design,bench` |
-| `make mutants` | the bench check with coverage and mutants |
+| `make bench`, `make mutants` | `signoff run --only lock,design,bench` (with coverage and mutants) |
 | `make vectors` | the bench's vectors from the reference model |
-| `make synth floorplan scan pdn place stitch cts grt route final` | the flow stages, each saving `build/flow/<stage>.odb` and rerun only when its inputs' contents change |
+| `make synth floorplan scan pdn place stitch cts grt route eco final` | the flow stages, each saving `build/flow/<stage>.odb` and rerun only when its inputs' contents change; `final` writes the GDS with seal ring and fill |
 | `make early` | `signoff run --early` on the placed database |
-| `make xcheck-rtl`, `make measure`, `make scan-sim` | the project's own checks (four-state reset, layout figures, scan shift) |
+| `make signoff` | the GDS, the whole sign-off run, the shift peak's power and IR drop, the power of capture and BIST, then `measure`, `scan-sim`, `xcheck-netlist`, `bist-sim` and `dac-timing` on the final database |
+| `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins) |
 
 `build/` holds every result and is not part of the repository. On this
-machine `bash .ci/run` took 23 minutes from a clean checkout of commit
-750441c (unit tests 2 minutes, bench with coverage and mutants 13, flow to
-global placement about 7, early check 1), and ended with `18 passed, 0 failed`. The
-flow from synthesis to the GDS took about 1 hour 40 minutes at eight threads,
-LVS 52 minutes, and DRC with the extra rules was still running after 90
-minutes; `make signoff` has not yet been run end to end.
+machine `bash .ci/run` took 19 minutes from a clean checkout of commit
+f055d67 and ended with `18 passed, 0 failed`. In the clean checkout of
+commit f2bd518 the flow from synthesis to the ECO stage took 62 minutes at
+eight threads, and `make signoff` @SIGNOFF_TIME@.
+
+The design is flat, so no timing script across a hierarchy is needed.
 
 ## Documents
 
@@ -77,38 +91,45 @@ The specification and its chapters are in `doc/` (start at `doc/index.rst`):
 the specification, the interface at the ports and registers, the unit
 boundaries, one chapter per unit's data path, the floorplan, scan,
 verification, integration notes and the design review. Run records are in
-`runs/`, with `runs/table.csv` listing every run.
+`runs/`, with `runs/table.csv` listing every run and `runs/signoff.csv` the
+figures that later sign-off runs are held to. `runs/dac-timing.rst` is the
+DAC timing at the pins for the board.
+
+## RTL freeze
+
+RTL freeze is declared at commit bd12351. Every RTL change after it needs a
+reason from a report, a review or a failing test.
 
 ## Open items
 
-Every miss of the sign-off pass stands in `signoff/pending` with its figure.
-The largest are:
+Every sign-off miss stands in `signoff/pending` with its figure. Open, in
+order of weight:
 
-- Metal1 at the SRAM edges breaks M1.b and M1.e and shows as LVS faults at
-  every macro: the rows and rails must end a halo short of each macro, and
-  Metal1 fill must stay out of the macro outlines.
-- The GDS has no Activ or GatPoly fill, so the density rules fail.
-- The ECO stage (`flow/scripts/eco.tcl`) fixed antenna, parasitics, slack and
-  the SDC checks on a copy of the routed database, but it is not yet a stage
-  of the make sequence, and the GDS was not rebuilt from its database.
-- The RTL comparison (980 registers) and the crossing list (3,227 crossings
-  without an entry) were judged for the first time after the ECO and are open.
-- The 46 port pins of the signal pads lie on TopMetal2 above the locked
-  Metal5 limit for signals; the limit misstates the requirements for a chip
-  with a pad ring.
-- Scan groups are 2.7% apart against 2%; moving the three IFFT collars to
-  group 3 brings them to 1.6%.
-- Gate-level simulation and the shift-mode power and IR variant were not run.
-- The cell count is twice the plan's estimate; the IFFT (about 19,800 cells
-  against 7,500) and the upconverter are the largest.
-- At the placement stage, before the tree and repair, the encoder's channel
-  context path (`u_mlc_enc/chan` to `bit_index`) reads -1.212 ns with ideal
-  clocks, over the 5% bound of -0.58 ns; the flow's repair at global route
-  closes it, but the path is still long in the RTL. The DAC outputs read
-  -1.99 ns there because ideal clocks leave out the pad delay of `dac_clk`.
-- At a release only the design's own bench counts: it alone catches 24 of 30
-  mutants (80%, bar 85%) and covers 93.7% of lines and 92.8% of branches.
-- The design is flat, so no flat-timing script across a hierarchy is needed.
-
-RTL freeze is not declared yet: the next RTL change is the collar group
-assignment above.
+- `electrical`: two nets at the slow corner carry 316.7 and 314.2 fF against
+  300 fF. The ECO's last capacitance repair runs on placement estimates; a
+  repair on the extracted parasitics after the hold buffers is the fix, and
+  has not been run.
+- `routing`: the 46 port pins of the signal pads lie on TopMetal2 above the
+  locked Metal5 limit for signals. The limit misstates the requirements for a
+  chip with a pad ring; no wire runs above Metal5.
+- The DAC bus changes mid-window at the slow corner but early at the fast
+  one (centre 0.70 ns against the window's middle of 2.03 ns, hold margin
+  0.121 ns), so finding B3 is met only at the slow corner.
+- Finding L5: in total capture and BIST stay below the functional peak, but
+  the core rail draws more in both (88.7 and 96.6 mW against 66.5 mW without
+  the pads). The IR drop of every mode is under its limit.
+- The capture-mode multicycle path to `spi_miso` (`flow/sdc/capture.sdc`)
+  has no proof or bench assertion yet.
+- Mutant survivors without a better test yet: `mlc_enc` last cell of a level
+  (bit 5 of `two_n - 2`), `frame_bld` `last2` inverted, the group 1 clock
+  gate's test enable, the group 0 clock gate's enable, and in the control set
+  `spi_regs` `underrun_high` and `cell_ilv` `write_start`. At a release only
+  the design's own bench counts, and it catches 76.7% (bar 85%).
+- The bench's nine runs took 41 s in the CI run, over the 40 s asked for.
+- The fill is not in the extracted parasitics, and its density margins are
+  thin: TopMetal1 26.7% (grid alone), Activ 36.9% and GatPoly 16.4% against
+  25%, 35% and 15%.
+- At the placement stage with ideal clocks the 16 DAC outputs read -1.995 ns;
+  they meet setup once the tree is built.
+- The cell count is about twice the plan's estimate; the IFFT and the
+  upconverter are the largest units.
