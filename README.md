@@ -38,7 +38,7 @@ the ECO stage with `make eco` in the same checkout first.
 | scan groups | flops equal within 2% | 1,399 to 1,426 (1.93%) | `make measure` |
 | hold-buffer area | under 8% of cell area | 0.76% | `make measure` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 5.00 um, 0 violations | `make measure` |
-| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.56% at 106.2 mW, shift 0.22% at 45.8 mW, capture 0.71% at 104.2 mW, BIST 0.76% at 105.4 mW (VDD, typical corner) | sign-off `ir` |
+| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.56% at 106.2 mW, shift 0.22% at 45.8 mW, capture 0.71% at 104.2 mW, BIST 0.76% at 105.4 mW (VDD, typical corner); capture and BIST from `--only power,ir` runs on the same database | sign-off `ir` |
 | test-mode power (L5) | capture and BIST below the functional peak | totals below func (capture 104.2, BIST 105.4 against 106.2 mW), but without the pads capture (88.7 mW) and BIST (96.6 mW) draw more from the core rail than func (66.5 mW); their IR drop stays under the limit | sign-off `power` per variant |
 | equivalence, RTL comparison | final netlist equal to the synthesized one and to the RTL | both pass; 27 of 19,285 points of the RTL comparison on random cycles | sign-off `equiv`, `rtl` |
 | crossings | every crossing listed with its scheme | 23 of 23 items pass | sign-off `crossings` |
@@ -81,7 +81,9 @@ sign-off command `signoff`, which the project needs and does not contain.
 machine `bash .ci/run` took 19 minutes from a clean checkout of commit
 f055d67 and ended with `18 passed, 0 failed`. In the clean checkout of
 commit f2bd518 the flow from synthesis to the ECO stage took 62 minutes at
-eight threads, and `make signoff` @SIGNOFF_TIME@.
+eight threads, and `make signoff` 81 minutes (the GDS 4, the whole sign-off
+run 57, the power variants 8, the project's scripts 12), ending with exit 1
+on the `electrical` miss.
 
 The design is flat, so no timing script across a hierarchy is needed.
 
