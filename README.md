@@ -81,9 +81,9 @@ sign-off command `signoff`, which the project needs and does not contain.
 machine `bash .ci/run` took 19 minutes from a clean checkout of commit
 f055d67 and ended with `18 passed, 0 failed`. In the clean checkout of
 commit f2bd518 the flow from synthesis to the ECO stage took 62 minutes at
-eight threads, and `make signoff` 81 minutes (the GDS 4, the whole sign-off
-run 57, the power variants 8, the project's scripts 12), ending with exit 1
-on the `electrical` miss.
+eight threads, and `make signoff` 81 minutes in all (the GDS, the whole sign-off run, whose
+LVS alone took 53 minutes, the power variants and the project's scripts),
+ending with exit 1 on the `electrical` miss.
 
 The design is flat, so no timing script across a hierarchy is needed.
 
