@@ -84,11 +84,13 @@ upconverter and DAC stage lie along the east edge. The north-east corner east
 of ``u_ci_mem1`` (404 um wide) holds the register port, TAP, BIST controller
 and frame timer under their pads.
 
-Every macro has a hard placement blockage 20 um wide around it. The channels
-between the macros of a row carry soft blockages, which keep global placement
-out and admit clock and repair buffers. The clock trunk enters from the
-``core_clk`` pad through the channel between ``u_fft_mem1`` and
-``u_fft_mem2``.
+Every macro has a hard placement blockage 20 um wide around it, and the
+standard-cell rows end at that halo, so that no Metal1 rail or filler cell
+meets an SRAM's own Metal1. Row pieces shorter than 80 um are removed, since
+every rail must cross a TopMetal1 strap (75.6 um pitch). This leaves the 60
+and 78 um channels between the macros of a row without rows; they carry
+routing only. The clock trunk enters from the ``core_clk`` pad through the
+channel between ``u_fft_mem1`` and ``u_fft_mem2``.
 
 DAC output stage
 ----------------
