@@ -87,7 +87,7 @@ Limits, errors and mode changes
      - broadcast BIST draws 67 to 104 mW against about 8 mW at the functional peak
      - medium
      - one macro at a time, 102,400 cycles
-     - ``signoff`` (BIST power run)
+     - power variant ``bist`` of ``make signoff`` (105.4 mW against 106.2 in func in total, but 96.6 against 66.5 mW without the pads; IR drop 0.76%)
 
 Budgets
 -------
@@ -115,7 +115,7 @@ Budgets
      - a falling DAC bit reaches the pin 0.32 ns before ``dac_clk`` at the fast corner with equal leaves
      - medium
      - minimum output delay 0 stated, ``dac_clk`` branched ahead of the DAC registers
-     - ``cts``, ``signoff``
+     - ``make dac-timing`` (mid-window at the slow corner, early at the fast one), ``signoff``
 
 Second review
 -------------
