@@ -145,12 +145,12 @@ names = ["scan_lockup_*"]
 reason = "a lockup latch holds the bit for the falling-edge SPI shift register at the head of chain 3, so that it takes the bit of the previous shift cycle"
 
 # second bench: every configuration the tables hold, BIST CHECK on each macro,
-# and the power workloads of capture and bist
+# the power workloads of capture and bist, and UNDERRUN from cut loads
 
 [[extra_bench]]
 top = "barberry_tb"
 files = ["tb/barberry_tb.sv", "tb/dac_monitor.sv", "tb/jtag_driver.sv", "tb/spi_master.sv", "tb/strm_source.sv"]
-plusargs = ["+test=configs_0", "+test=configs_1", "+test=configs_2", "+test=configs_3", "+test=bist_macros", "+test=capture", "+test=bist_peak"]
+plusargs = ["+test=configs_0", "+test=configs_1", "+test=configs_2", "+test=configs_3", "+test=bist_macros", "+test=capture", "+test=bist_peak", "+test=underruns"]
 
 # unreachable table entries
 [[coverage.exclude]]
