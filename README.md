@@ -104,7 +104,8 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure. Open, in
+Every miss, of the sign-off checks and of the project's own targets, stands in
+`signoff/pending` with its figure. Open, in
 order of weight:
 
 - `electrical`: two nets at the slow corner carry 316.7 and 314.2 fF against
@@ -122,11 +123,15 @@ order of weight:
   the pads). The IR drop of every mode is under its limit.
 - The capture-mode multicycle path to `spi_miso` (`flow/sdc/capture.sdc`)
   has no proof or bench assertion yet.
-- Mutant survivors without a better test yet: `mlc_enc` last cell of a level
-  (bit 5 of `two_n - 2`), `frame_bld` `last2` inverted, the group 1 clock
-  gate's test enable, the group 0 clock gate's enable, and in the control set
-  `spi_regs` `underrun_high` and `cell_ilv` `write_start`. At a release only
-  the design's own bench counts, and it catches 76.7% (bar 85%).
+- Mutant survivors: the whole run left six. A second-bench test of
+  `UNDERRUN` added after it (`test=underruns`, at the reserved `BB_PERIOD`
+  values 4 and 5) catches two of them: 27 of 30 and 19 of 20 in a mutant run
+  on the same RTL. Four remain without a better test and without a proof of
+  equivalence: the encoder's last-cell mask (bit 5 of `two_n - 2`), the cell
+  interleaver's `write_start`, and the group 0 and group 1 clock gates'
+  enable and test enable, which act only in test mode, where the RTL has no
+  chains. At a release only the design's own bench counts, and it catches
+  76.7% (bar 85%).
 - The bench's nine runs took 41 s in the CI run, over the 40 s asked for.
 - The fill is not in the extracted parasitics, and its density margins are
   thin: TopMetal1 26.7% (grid alone), Activ 36.9% and GatPoly 16.4% against
