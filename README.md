@@ -104,9 +104,8 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-Every miss, of the sign-off checks and of the project's own targets, stands in
-`signoff/pending` with its figure. Open, in
-order of weight:
+Every miss, of the sign-off checks and of the project's own targets, stands
+in `signoff/pending` with its figure. Open, in order of weight:
 
 - `electrical`: two nets at the slow corner carry 316.7 and 314.2 fF against
   300 fF. The ECO's last capacitance repair runs on placement estimates; a
