@@ -81,6 +81,22 @@ by ``tests/run_bench.sh extra``.
      - A BIST run with CHECK on each of the eight macros in turn, each reading
        DONE with the FAIL bit of that macro alone.
      - none
+   * - capture
+     - A random scan load in test mode, two capture cycles with every group
+       clocked, then function from ``rst_n`` with the reset values read back.
+       The power workload of mode capture.
+     - none
+   * - bist_peak
+     - A BIST run, with the power window over the March test of
+       ``u_ci_mem0`` and BUSY alone in BIST_STATUS. The power workload of mode
+       bist.
+     - none
+   * - underruns
+     - ``UNDERRUN`` at the reserved ``BB_PERIOD`` values 5 and 4, the only
+       settings at which a correct design misses samples: a symbol load cut
+       by its strobe reads exactly 1,280, and at 4 the count passes 65,536
+       without falling, sets UNDERRUN_SEEN and clears on a write.
+     - none
 
 The twelve configurations are chosen together so that the encoder's tables are
 asked for every entry that a register setting can select: each MSC
