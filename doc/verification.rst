@@ -57,8 +57,8 @@ Extra bench
 -----------
 
 A second set of runs of the same testbench is given to the sign-off tool as an
-extra bench. It counts for coverage and mutants, takes about 20 s, and is run
-by ``tests/run_bench.sh extra``.
+extra bench. It counts for coverage and mutants and is run by
+``tests/run_bench.sh extra``.
 
 .. list-table::
    :header-rows: 1
