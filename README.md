@@ -125,13 +125,15 @@ in `signoff/pending` with its figure. Open, in order of weight:
 - Mutant survivors: the whole run left six. A second-bench test of
   `UNDERRUN` added after it (`test=underruns`, at the reserved `BB_PERIOD`
   values 4 and 5) catches two of them: 27 of 30 and 19 of 20 in a mutant run
-  on the same RTL. Four remain without a better test and without a proof of
+  on the same RTL, and 27 of 30 and 19 of 20 in the CI run of commit 6e528bd
+  (coverage 99.5% and 99.4%). Four remain without a better test and without a proof of
   equivalence: the encoder's last-cell mask (bit 5 of `two_n - 2`), the cell
   interleaver's `write_start`, and the group 0 and group 1 clock gates'
   enable and test enable, which act only in test mode, where the RTL has no
   chains. At a release only the design's own bench counts, and it catches
   76.7% (bar 85%).
-- The bench's nine runs took 41 s in the CI run, over the 40 s asked for.
+- The bench's nine runs took 41 s in the CI run of commit f055d67, over the
+  40 s asked for, and under 40 s in that of commit 6e528bd.
 - The fill is not in the extracted parasitics, and its density margins are
   thin: TopMetal1 26.7% (grid alone), Activ 36.9% and GatPoly 16.4% against
   25%, 35% and 15%.
