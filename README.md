@@ -78,8 +78,8 @@ sign-off command `signoff`, which the project needs and does not contain.
 | `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins) |
 
 `build/` holds every result and is not part of the repository. On this
-machine `bash .ci/run` took 19 minutes from a clean checkout of commit
-f055d67 and ended with `18 passed, 0 failed`. In the clean checkout of
+machine `bash .ci/run` took 14 minutes from a clean checkout of commit
+6e528bd, with an empty HOME, and ended with `18 passed, 0 failed`. In the clean checkout of
 commit f2bd518 the flow from synthesis to the ECO stage took 62 minutes at
 eight threads, and `make signoff` 81 minutes in all (the GDS, the whole sign-off run, whose
 LVS alone took 53 minutes, the power variants and the project's scripts),
