@@ -12,20 +12,23 @@ in four staggered shift-clock groups, memory BIST and a JTAG TAP.
 ![routed layout](runs/second-pass-routed.png)
 
 The design is **not signed off**. The whole sign-off run on the GDS of
-commit f2bd518 ends in SIGNOFF FAIL: 27 checks pass, `electrical` fails on two nets (listed as pending only after the run), and `routing` is open on the locked top-layer limit, with the misses listed below and in
+commit f2bd518 ends in SIGNOFF FAIL: 27 checks pass, `electrical` fails on
+two nets (listed as pending only after the run), and `routing` is open on
+the locked top-layer limit. The misses are listed below and in
 `signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from one run: `make signoff SIGNOFF_FLAGS=--record`
-in a clean checkout of commit f2bd518 (RTL of commit bd12351, flow of commit
+Every figure below, except those whose source names another run, comes from
+one run: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
+f2bd518 (RTL of commit bd12351, flow of commit
 37df138), recorded in `runs/second-pass.rst`. The flow ran from synthesis to
 the ECO stage with `make eco` in the same checkout first.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.296 (func, capture and BIST, slow corner) ns worst over every mode and corner | sign-off `slack` |
-| hold | 50 ps uncertainty, slow and fast corners | +0.068 (shift and capture, fast corner) ns worst over every mode and corner | sign-off `slack` |
+| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.296 ns worst over every mode and corner (func, capture and BIST at the slow corner) | sign-off `slack` |
+| hold | 50 ps uncertainty, slow and fast corners | +0.068 ns worst over every mode and corner (shift and capture at the fast corner) | sign-off `slack` |
 | placement timing | within 5% of the period (-0.58 ns) | register paths +0.446 ns, `spi_miso` -0.559 ns; the 16 DAC outputs -1.995 ns with ideal clocks (see below) | runs/rtl-changes-and-placement.rst |
 | core insertion delay | at most 3.5 ns from the pad, slow corner | 2.935 ns | `make measure` |
 | clock-pin slew, port skew | 150 ps at typical; port registers near the mean | pass in all four modes | sign-off `clocks` |
@@ -46,7 +49,7 @@ the ECO stage with `make eco` in the same checkout first.
 | four-state simulation | no control output unknown after reset | 0 unknown samples on the final netlist | `make xcheck-netlist` |
 | memory BIST on the final netlist | pass, and a forced fault found | 2 of 2 (pass, and FAIL on the forced macro) | `make bist-sim` |
 | DAC samples per cycle | 1.0 in service and at the stress rate | 1.0 and 1.0 | sign-off `bench` |
-| bench runs | all pass, under 40 s together | 9 of 9, plus 7 of 7 in the second bench; 41 s in the CI run (over 40 s) | sign-off `bench` |
+| bench runs | all pass, under 40 s together | 9 of 9, plus 7 of 7 in the second bench; 41 s in the CI run of commit f055d67 (over 40 s), under 40 s in that of commit 6e528bd | sign-off `bench` |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches (93.7% and 92.9% by the main bench alone) | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the main bench alone 76.7% and 90% | sign-off `mutants` |
 | cells | about 32,000 planned | 62,484 synthesized (52,887 logic cells, 5,752 registers); 960,155 um2 of cells after the ECO | sign-off `size` |
