@@ -18,3 +18,4 @@ rtl-changes-and-placement-9b7480e,place,-1.995,-23.978,-0.449,not run,not run,no
 second-pass-eco-9de9757,signoff,0.264,not read,0.081,0,not run,961000
 second-pass-9fe7013,signoff,0.173,not read,-0.006,0,0,962460
 second-pass-f2bd518,signoff,0.296,not read,0.068,0,0,960155
+placement-dac-model-f2bd518,place,0.246,0.000,-0.450,not run,not run,not read

@@ -32,3 +32,12 @@ bist-sim:
 
 dac-timing:
 	bash scripts/dac_timing/run.sh $(DATABASE) $(DAC_SPEF)
+
+# placed setup slack of every mode and corner within 5% of the period
+PLACE_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,build/flow/reports/place_$(mode)_$(corner).log))
+
+.PHONY: placement-timing
+
+placement-timing: place
+	$(MAKE) --no-print-directory flow-reports REPORT_STAGE=place
+	$(PYTHON) scripts/placement_timing/check.py $(PLACE_REPORTS)

@@ -74,5 +74,11 @@ expect dac_late_clock fail '^FAIL slow: dac_data\[0\] hold margin -' \
   env MEASURE_TOP=dac_late_clock DAC_SDC=tests/cases/dac_late_clock.sdc DAC_BUILD="$log/dac_timing" \
   bash scripts/dac_timing/run.sh tests/cases/dac_late_clock.v
 
+# placed timing, with the dac window counted from an ideal pad input
+expect placement_timing_dac fail '^placement_setup_wns_ns -1\.999 .*FAIL' \
+  python3 scripts/placement_timing/check.py tests/cases/placement_timing_dac.log
+expect placement_timing_no_report fail 'placement_timing .*FAIL' \
+  python3 scripts/placement_timing/check.py "$log/place_func_slow_missing.log"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

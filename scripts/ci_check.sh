@@ -24,6 +24,7 @@ for test in tests/units/*/run.sh; do
 done
 step "bench, coverage and mutants" make mutants
 step "flow to global placement" make place
+step "placement timing within 5%" make placement-timing
 step "early sign-off" make early
 step "floorplan and scan targets" make check-floorplan
 step "project checks on bad inputs" make checks-selftest
