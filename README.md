@@ -29,7 +29,7 @@ the ECO stage with `make eco` in the same checkout first.
 |---|---|---|---|
 | core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.296 ns worst over every mode and corner (func, capture and BIST at the slow corner) | sign-off `slack` |
 | hold | 50 ps uncertainty, slow and fast corners | +0.068 ns worst over every mode and corner (shift and capture at the fast corner) | sign-off `slack` |
-| placement timing | within 5% of the period (-0.58 ns) | register paths +0.446 ns, `spi_miso` -0.559 ns; the 16 DAC outputs -1.995 ns with ideal clocks (see below) | runs/rtl-changes-and-placement.rst |
+| placement timing | within 5% of the period (-0.58 ns) | +0.246 ns worst over func and shift at both corners (func, slow, an IFFT engine register); DAC outputs +1.763 ns, with the `dac_clk` pad as the forwarded clock's latency | runs/placement-dac-model.rst, `make placement-timing` |
 | core insertion delay | at most 3.5 ns from the pad, slow corner | 2.935 ns | `make measure` |
 | clock-pin slew, port skew | 150 ps at typical; port registers near the mean | pass in all four modes | sign-off `clocks` |
 | SRAM clock lead (B2) | about 0.75 ns ahead of the registers, slow | 0.055 to 1.034 ns ahead of the mean register arrival | `make measure` |
@@ -55,11 +55,12 @@ the ECO stage with `make eco` in the same checkout first.
 | cells | about 32,000 planned | 62,484 synthesized (52,887 logic cells, 5,752 registers); 960,155 um2 of cells after the ECO | sign-off `size` |
 | CIC order | 5 planned, 4 to 6 accepted | 4, the nearest to the planned cell count | runs/first-synthesis.rst |
 
-At the placement stage the clocks are ideal, so the forwarded `dac_clk`
-reaches its pin without the 3.7 ns of its own pad, against which the DAC
-window is counted. The 16 DAC outputs therefore read -1.995 ns there, and
-meet setup once the tree is built. Every other endpoint is within the 5%
-bound.
+At the placement stage the clocks are ideal. The placement report sets the
+rising delay of the `dac_clk` pad into its board load, at the early derate,
+as the forwarded clock's latency, so that the DAC window is counted from the
+pad's output as it is after the tree. Without it the 16 DAC outputs read
+-1.999 ns there. CI holds every mode and corner of the placed chip to the
+5% bound (`make placement-timing`).
 
 ## Building
 
@@ -71,7 +72,7 @@ sign-off command `signoff`, which the project needs and does not contain.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make check` |
-| `make check` | unit tests, the bench with coverage and mutants, the flow to global placement, the early sign-off check, the floorplan and scan check, and the project checks on bad inputs |
+| `make check` | unit tests, the bench with coverage and mutants, the flow to global placement and its timing against the 5% bound, the early sign-off check, the floorplan and scan check, and the project checks on bad inputs |
 | `make units` | every unit test against its model |
 | `make bench`, `make mutants` | `signoff run --only lock,design,bench` (with coverage and mutants) |
 | `make vectors` | the bench's vectors from the reference model |
@@ -140,7 +141,5 @@ in `signoff/pending` with its figure. Open, in order of weight:
 - The fill is not in the extracted parasitics, and its density margins are
   thin: TopMetal1 26.7% (grid alone), Activ 36.9% and GatPoly 16.4% against
   25%, 35% and 15%.
-- At the placement stage with ideal clocks the 16 DAC outputs read -1.995 ns;
-  they meet setup once the tree is built.
 - The cell count is about twice the plan's estimate; the IFFT and the
   upconverter are the largest units.
