@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/barberry_exc.toml
 
-.PHONY: all lint check units vectors bench mutants early signoff ci clean
+.PHONY: all lint check units vectors bench mutants mutant-proofs early signoff ci clean
 
 all: grt
 
@@ -28,6 +28,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
+
+# the survivors that no port can see, proved at the unit
+mutant-proofs:
+	$(MAKE) --no-print-directory -f scripts/mutant_proofs/Makefile
 
 early: build/flow/place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb --out build/signoff/early

@@ -84,7 +84,10 @@ extra bench. It counts for coverage and mutants and is run by
    * - capture
      - A random scan load in test mode, two capture cycles with every group
        clocked, then function from ``rst_n`` with the reset values read back.
-       The power workload of mode capture.
+       ``spi_miso`` is strobed at the end of the core period after the last
+       capture pulse, as the multicycle path of mode capture allows, and
+       neither it nor the scan outputs of its group (``dac_data[5:4]``) may
+       change before that strobe. The power workload of mode capture.
      - none
    * - bist_peak
      - A BIST run, with the power window over the March test of
@@ -97,6 +100,17 @@ extra bench. It counts for coverage and mutants and is run by
        by its strobe reads exactly 1,280, and at 4 the count passes 65,536
        without falling, sets UNDERRUN_SEEN and clears on a write.
      - none
+   * - shift_timer
+     - 4,000 shift cycles with ``rst_n`` high while the frame timer is
+       aligned at ``BB_PERIOD`` 4. The timer counts one group 0 pulse in four
+       core cycles, so the next ``frame_sync`` pulse, due three quarters of
+       the shift length late, must find it still ALIGNED with no SYNC_LOST.
+     - none
+   * - shift_stream
+     - With the encoder's FAC buffers and the input FIFO full, shift mode
+       clocks the stream interface by group 1 pulses in place of
+       ``strm_clk``, and ``strm_ready`` must fall in shift cycle 41.
+     - none
 
 The twelve configurations are chosen together so that the encoder's tables are
 asked for every entry that a register setting can select: each MSC
@@ -108,6 +122,21 @@ configuration each, so that the register port's mapping is checked against
 the model. The number of symbols checked reaches every phase of the gain
 references that these modes and occupancies use. One configuration runs at
 ``BB_PERIOD`` 64, where the CIC keeps more low bits than at 32.
+
+Mutants
+-------
+
+Two of the mutants that the sign-off tool draws cannot be caught at the
+chip's ports. With bit 5 of the encoder's last-cell constant forced to 1,
+old label bits stay above the last cell and in bits 63 to 60 of the last
+label word. The unit interface requires those bits to be zero, and no unit
+reads them, so the encoder's unit test catches the mutant and the chip bench
+cannot. With ``write_start`` forced to 0 in the cell interleaver's
+``b_valid`` update, nothing changes, because ``a_valid`` and ``b_valid[0]``
+are 0 whenever ``write_start`` is asserted. ``make mutant-proofs`` proves
+that invariant for the unit by PDR, with the frame builder's strobe
+handshake (no new strobe until ``msc_ready``) as the only assumption on its
+inputs, and shows that two mutations which break it are rejected.
 
 .. list-table::
    :header-rows: 1

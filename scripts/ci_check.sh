@@ -23,6 +23,7 @@ for test in tests/units/*/run.sh; do
     step "unit $(basename "$(dirname "$test")")" bash "$test"
 done
 step "bench, coverage and mutants" make mutants
+step "mutant proofs" make mutant-proofs
 step "flow to global placement" make place
 step "placement timing within 5%" make placement-timing
 step "early sign-off" make early

@@ -150,7 +150,7 @@ reason = "a lockup latch holds the bit for the falling-edge SPI shift register a
 [[extra_bench]]
 top = "barberry_tb"
 files = ["tb/barberry_tb.sv", "tb/dac_monitor.sv", "tb/jtag_driver.sv", "tb/spi_master.sv", "tb/strm_source.sv"]
-plusargs = ["+test=configs_0", "+test=configs_1", "+test=configs_2", "+test=configs_3", "+test=bist_macros", "+test=capture", "+test=bist_peak", "+test=underruns"]
+plusargs = ["+test=configs_0", "+test=configs_1", "+test=configs_2", "+test=configs_3", "+test=bist_macros", "+test=capture", "+test=bist_peak", "+test=underruns", "+test=shift_timer", "+test=shift_stream"]
 
 # unreachable table entries
 [[coverage.exclude]]

@@ -30,7 +30,7 @@ fi
 
 tests=("$@")
 [[ ${#tests[@]} -gt 0 ]] || tests=(workload stress frames resets spi jtag bist sync shift)
-[[ "${tests[*]}" != extra ]] || tests=(configs_0 configs_1 configs_2 configs_3 bist_macros capture bist_peak underruns)
+[[ "${tests[*]}" != extra ]] || tests=(configs_0 configs_1 configs_2 configs_3 bist_macros capture bist_peak underruns shift_timer shift_stream)
 
 declare -A extra=([resets]="+verilator+rand+reset+2 +verilator+seed+11")
 status=0
