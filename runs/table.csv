@@ -19,3 +19,5 @@ second-pass-eco-9de9757,signoff,0.264,not read,0.081,0,not run,961000
 second-pass-9fe7013,signoff,0.173,not read,-0.006,0,0,962460
 second-pass-f2bd518,signoff,0.296,not read,0.068,0,0,960155
 placement-dac-model-f2bd518,place,0.246,0.000,-0.450,not run,not run,not read
+third-pass-9daac09,signoff,0.042,not read,0.073,0,0,960228
+third-pass-65b5f84,signoff,0.042,not read,0.073,0,0,960231

@@ -9,50 +9,54 @@ anywhere from 0.15 to 26.1 MHz. The chip is one flat level, `barberry_exc`: a
 ring of 72 pads around a core of about 62,000 cells and eight SRAMs, with scan
 in four staggered shift-clock groups, memory BIST and a JTAG TAP.
 
-![routed layout](runs/second-pass-routed.png)
+![routed layout](runs/third-pass-routed.png)
 
 The design is **not signed off**. The whole sign-off run on the GDS of
-commit f2bd518 ends in SIGNOFF FAIL: 27 checks pass, `electrical` fails on
-two nets (listed as pending only after the run), and `routing` is open on
-the locked top-layer limit. The misses are listed below and in
+commit 65b5f84 ends in SIGNOFF OPEN: 28 checks pass, and the one item that
+fails, `routing`'s top layer, is the locked limit that counts the signal
+pads' port pins on TopMetal2 and that misstates the requirements for a chip
+with a pad ring. Every other miss is a project target, listed below and in
 `signoff/pending`.
 
 ## Targets and results
 
 Every figure below, except those whose source names another run, comes from
 one run: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
-f2bd518 (RTL of commit bd12351, flow of commit
-37df138), recorded in `runs/second-pass.rst`. The flow ran from synthesis to
-the ECO stage with `make eco` in the same checkout first.
+65b5f84 (RTL of commit bd12351), recorded in `runs/third-pass.rst`. The
+stages from synthesis to detailed routing were not rerun there: their inputs
+are unchanged since commit f2bd518, and the checkout took that commit's
+databases with equal stamps. The ECO stage and everything after it ran in
+the checkout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.296 ns worst over every mode and corner (func, capture and BIST at the slow corner) | sign-off `slack` |
-| hold | 50 ps uncertainty, slow and fast corners | +0.068 ns worst over every mode and corner (shift and capture at the fast corner) | sign-off `slack` |
+| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.042 ns worst over every mode and corner (func, capture and BIST at the slow corner, inside the IFFT engine) | sign-off `slack` |
+| hold | 50 ps uncertainty, slow and fast corners | +0.073 ns worst over every mode and corner (func, capture and BIST at the fast corner) | sign-off `slack` |
 | placement timing | within 5% of the period (-0.58 ns) | +0.246 ns worst over func and shift at both corners (func, slow, an IFFT engine register); DAC outputs +1.763 ns, with the `dac_clk` pad as the forwarded clock's latency | runs/placement-dac-model.rst, `make placement-timing` |
-| core insertion delay | at most 3.5 ns from the pad, slow corner | 2.935 ns | `make measure` |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the mean | pass in all four modes | sign-off `clocks` |
-| SRAM clock lead (B2) | about 0.75 ns ahead of the registers, slow | 0.055 to 1.034 ns ahead of the mean register arrival | `make measure` |
-| DAC window (B3) | data changes mid-window (0 to 4.05 ns after `dac_clk`) at both corners | slow 0.825 to 2.919 ns (centre 1.87), fast 0.161 to 1.246 ns (centre 0.70, early); hold margin 0.121 ns fast | runs/dac-timing.rst |
+| core insertion delay | at most 3.5 ns from the pad, slow corner | 2.933 ns | `make measure` |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the mean | 101.8 ps worst; pass in all four modes | sign-off `clocks` |
+| SRAM clock lead (B2) | about 0.75 ns ahead of the registers, slow | 0.056 to 1.030 ns ahead of the mean register arrival | `make measure` |
+| DAC window (B3) | data changes mid-window (0 to 4.05 ns after `dac_clk`) at both corners | slow 0.824 to 2.917 ns (centre 1.87), fast 0.160 to 1.245 ns (centre 0.70, early); hold margin 0.120 ns fast | runs/dac-timing.rst |
 | utilization | 53% | 54.0% | `make measure` |
 | routing | no violation, no overflow, signals up to Metal5 | 0 router violations, 0 overflow; 46 port pins on TopMetal2 | flow; sign-off `routing` |
 | DRC, LVS | no marker, every pin on its net | DRC 0 markers (591 rules and density, extra rules left out as at a release); LVS 0 opens, 0 shorts, 0 faults at any macro edge | sign-off `drc`, `lvs` |
+| electrical | slew, capacitance and fanout within the Liberty limits at every corner | 0 pins over in all four modes at all three corners | sign-off `electrical` |
 | scan chains | 8, two per group, within 5% | 699 to 713 flops (2.0%); shift simulation through all 8 passes | `make measure`, `make scan-sim` |
 | scan groups | flops equal within 2% | 1,399 to 1,426 (1.93%) | `make measure` |
 | hold-buffer area | under 8% of cell area | 0.76% | `make measure` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 5.00 um, 0 violations | `make measure` |
 | static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.56% at 106.2 mW, shift 0.22% at 45.8 mW, capture 0.71% at 104.2 mW, BIST 0.76% at 105.4 mW (VDD, typical corner); capture and BIST from `--only power,ir` runs on the same database | sign-off `ir` |
 | test-mode power (L5) | capture and BIST below the functional peak | totals below func (capture 104.2, BIST 105.4 against 106.2 mW), but without the pads capture (88.7 mW) and BIST (96.6 mW) draw more from the core rail than func (66.5 mW); their IR drop stays under the limit | sign-off `power` per variant |
-| equivalence, RTL comparison | final netlist equal to the synthesized one and to the RTL | both pass; 27 of 19,285 points of the RTL comparison on random cycles | sign-off `equiv`, `rtl` |
+| equivalence, RTL comparison | final netlist equal to the synthesized one and to the RTL | both pass; 25 of 19,304 points of the RTL comparison on random cycles | sign-off `equiv`, `rtl` |
 | crossings | every crossing listed with its scheme | 23 of 23 items pass | sign-off `crossings` |
 | gate-level simulation | every bench run on both netlists | 18 of 18 | sign-off `gatesim` |
 | four-state simulation | no control output unknown after reset | 0 unknown samples on the final netlist | `make xcheck-netlist` |
 | memory BIST on the final netlist | pass, and a forced fault found | 2 of 2 (pass, and FAIL on the forced macro) | `make bist-sim` |
 | DAC samples per cycle | 1.0 in service and at the stress rate | 1.0 and 1.0 | sign-off `bench` |
-| bench runs | all pass, under 40 s together | 9 of 9, plus 7 of 7 in the second bench; 41 s in the CI run of commit f055d67 (over 40 s), under 40 s in that of commit 6e528bd | sign-off `bench` |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches (93.7% and 92.9% by the main bench alone) | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the main bench alone 76.7% and 90% | sign-off `mutants` |
-| cells | about 32,000 planned | 62,484 synthesized (52,887 logic cells, 5,752 registers); 960,155 um2 of cells after the ECO | sign-off `size` |
+| bench runs | all pass, under 40 s together | 9 of 9 (60 s in this run, 54 s in the CI run of commit 3604e89, both on a loaded machine; under 40 s in the CI run of commit 6e528bd), plus 10 of 10 in the second bench at commit 3604e89 | sign-off `bench`, `tests/run_bench.sh extra` |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches (93.7% and 92.9% by the main bench alone) | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 (95%) in this run; 29 of 30 and 19 of 20 in the CI run of commit 3604e89, whose second bench catches the two clock-gate mutants; the main bench alone 76.7% and 90% | sign-off `mutants` |
+| cells | about 32,000 planned | 62,484 synthesized (52,887 logic cells, 5,752 registers); 960,231 um2 of cells after the ECO | sign-off `size` |
 | CIC order | 5 planned, 4 to 6 accepted | 4, the nearest to the planned cell count | runs/first-synthesis.rst |
 
 At the placement stage the clocks are ideal. The placement report sets the
@@ -82,12 +86,15 @@ sign-off command `signoff`, which the project needs and does not contain.
 | `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins) |
 
 `build/` holds every result and is not part of the repository. On this
-machine `bash .ci/run` took 14 minutes from a clean checkout of commit
-6e528bd, with an empty HOME, and ended with `18 passed, 0 failed`. In the clean checkout of
-commit f2bd518 the flow from synthesis to the ECO stage took 62 minutes at
-eight threads, and `make signoff` 81 minutes in all (the GDS, the whole sign-off run, whose
-LVS alone took 53 minutes, the power variants and the project's scripts),
-ending with exit 1 on the `electrical` miss.
+machine `bash .ci/run` took 29 minutes from a clean checkout of commit
+3604e89, with an empty HOME and other runs loading the machine, and ended
+with `20 passed, 0 failed` (14 minutes, `18 passed`, for commit 6e528bd on
+a quiet machine). In the clean checkout of commit f2bd518 the flow from
+synthesis to the ECO stage took 62 minutes at eight threads. In that of
+commit 65b5f84 the ECO stage took 33 minutes and `make signoff` 110 minutes
+in all (the GDS, the whole sign-off run of 70 minutes, the power variants
+and the project's scripts), ending with exit 0 on SIGNOFF
+OPEN.
 
 The design is flat, so no timing script across a hierarchy is needed.
 
@@ -111,35 +118,41 @@ reason from a report, a review or a failing test.
 Every miss, of the sign-off checks and of the project's own targets, stands
 in `signoff/pending` with its figure. Open, in order of weight:
 
-- `electrical`: two nets at the slow corner carry 316.7 and 314.2 fF against
-  300 fF. The ECO's last capacitance repair runs on placement estimates; a
-  repair on the extracted parasitics after the hold buffers is the fix, and
-  has not been run.
 - `routing`: the 46 port pins of the signal pads lie on TopMetal2 above the
   locked Metal5 limit for signals. The limit misstates the requirements for a
   chip with a pad ring; no wire runs above Metal5.
+- Setup closes with +0.042 ns inside the IFFT engine, against +0.296 ns in
+  the run of commit f2bd518. Only the ECO differs between the two runs (its
+  repairs now read sign-off's corner capacitance, and its first hold round
+  inserted 50 buffers where it had inserted 11); which change took the
+  margin was not traced (`runs/third-pass.rst`).
 - The DAC bus changes mid-window at the slow corner but early at the fast
   one (centre 0.70 ns against the window's middle of 2.03 ns, hold margin
-  0.121 ns), so finding B3 is met only at the slow corner.
+  0.120 ns), so finding B3 is met only at the slow corner. The `dac_clk`
+  pad lies 2.4 mm from the `core_clk` pad, so its branch leads the DAC
+  registers by 1.09 ns where 1.8 ns was planned, and a delay on the DAC
+  registers' clock large enough to centre the fast corner would leave about
+  0.1 ns of setup at the slow one.
 - Finding L5: in total capture and BIST stay below the functional peak, but
   the core rail draws more in both (88.7 and 96.6 mW against 66.5 mW without
   the pads). The IR drop of every mode is under its limit.
-- The capture-mode multicycle path to `spi_miso` (`flow/sdc/capture.sdc`)
-  has no proof or bench assertion yet.
-- Mutant survivors: the whole run left six. A second-bench test of
-  `UNDERRUN` added after it (`test=underruns`, at the reserved `BB_PERIOD`
-  values 4 and 5) catches two of them: 27 of 30 and 19 of 20 in a mutant run
-  on the same RTL, and 27 of 30 and 19 of 20 in the CI run of commit 6e528bd
-  (coverage 99.5% and 99.4%). Four remain without a better test and without a proof of
-  equivalence: the encoder's last-cell mask (bit 5 of `two_n - 2`), the cell
-  interleaver's `write_start`, and the group 0 and group 1 clock gates'
-  enable and test enable, which act only in test mode, where the RTL has no
-  chains. At a release only the design's own bench counts, and it catches
-  76.7% (bar 85%).
-- The bench's nine runs took 41 s in the CI run of commit f055d67, over the
-  40 s asked for, and under 40 s in that of commit 6e528bd.
+- The bench assertion that holds the capture-mode multicycle path to
+  `spi_miso` cannot fail at RTL, where `spi_miso` and the scan outputs are
+  low in test mode. Sign-off runs the capture test on the final netlist only
+  as the power workload of capture mode, and a strobe moved one period late
+  failed there in 4 of 8 seeds.
+- Mutant survivors: in the CI run of commit 3604e89, 29 of 30 and 19 of 20
+  are caught. The encoder's last-cell mask (bit 5 of `two_n - 2`) leaves
+  stale label bits that the unit interface requires to be zero and that no
+  unit reads, so only the encoder's unit test catches it. The cell
+  interleaver's `write_start` mutant cannot act (`make mutant-proofs`), but
+  sign-off does not read that proof. At a release only the design's own
+  bench counts, and it catches 76.7% (bar 85%).
+- The bench's nine runs took 54 to 60 s on a loaded machine in the runs of
+  this session, over the 40 s asked for, and under 40 s in the CI run of
+  commit 6e528bd on a quiet one.
 - The fill is not in the extracted parasitics, and its density margins are
-  thin: TopMetal1 26.7% (grid alone), Activ 36.9% and GatPoly 16.4% against
-  25%, 35% and 15%.
+  thin (run of commit f2bd518): TopMetal1 26.7% (grid alone), Activ 36.9%
+  and GatPoly 16.4% against 25%, 35% and 15%.
 - The cell count is about twice the plan's estimate; the IFFT and the
   upconverter are the largest units.
