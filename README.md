@@ -53,9 +53,9 @@ the checkout.
 | four-state simulation | no control output unknown after reset | 0 unknown samples on the final netlist | `make xcheck-netlist` |
 | memory BIST on the final netlist | pass, and a forced fault found | 2 of 2 (pass, and FAIL on the forced macro) | `make bist-sim` |
 | DAC samples per cycle | 1.0 in service and at the stress rate | 1.0 and 1.0 | sign-off `bench` |
-| bench runs | all pass, under 40 s together | 9 of 9 (60 s in this run, 54 s in the CI run of commit 3604e89, both on a loaded machine; under 40 s in the CI run of commit 6e528bd), plus 10 of 10 in the second bench at commit 3604e89 | sign-off `bench`, `tests/run_bench.sh extra` |
+| bench runs | all pass, under 40 s together | 9 of 9 (60 s in this run and 45 to 54 s in the CI runs of commits 3604e89 and af63a1a, on a loaded machine; under 40 s in the CI run of commit 6e528bd), plus 10 of 10 in the second bench at commit 3604e89 | sign-off `bench`, `tests/run_bench.sh extra` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches (93.7% and 92.9% by the main bench alone) | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 (95%) in this run; 29 of 30 and 19 of 20 in the CI run of commit 3604e89, whose second bench catches the two clock-gate mutants; the main bench alone 76.7% and 90% | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 (95%) in this run; 29 of 30 and 19 of 20 in the CI runs of commits 3604e89 and af63a1a, whose second bench catches the two clock-gate mutants; the main bench alone 76.7% and 90% | sign-off `mutants` |
 | cells | about 32,000 planned | 62,484 synthesized (52,887 logic cells, 5,752 registers); 960,231 um2 of cells after the ECO | sign-off `size` |
 | CIC order | 5 planned, 4 to 6 accepted | 4, the nearest to the planned cell count | runs/first-synthesis.rst |
 
@@ -70,14 +70,16 @@ pad's output as it is after the tree. Without it the 16 DAC outputs read
 
 The tools are those of the `chip` machine: OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog,
-KLayout, Python 3 with NumPy, the IHP SG13G2 PDK in `$PDK_ROOT`, and the
+KLayout, SymbiYosys with ABC, Python 3 with NumPy, the IHP SG13G2 PDK in `$PDK_ROOT`, and the
 sign-off command `signoff`, which the project needs and does not contain.
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make check` |
-| `make check` | unit tests, the bench with coverage and mutants, the flow to global placement and its timing against the 5% bound, the early sign-off check, the floorplan and scan check, and the project checks on bad inputs |
+| `make check` | unit tests, the bench with coverage and mutants, the mutant proofs, the flow to global placement and its timing against the 5% bound, the early sign-off check, the floorplan and scan check, and the project checks on bad inputs |
 | `make units` | every unit test against its model |
+| `make placement-timing` | the placed chip's setup slack in func and shift at both corners against 5% of the period |
+| `make mutant-proofs` | the unit proof for a mutant that no port can see, and two broken mutations that it must reject |
 | `make bench`, `make mutants` | `signoff run --only lock,design,bench` (with coverage and mutants) |
 | `make vectors` | the bench's vectors from the reference model |
 | `make synth floorplan scan pdn place stitch cts grt route eco final` | the flow stages, each saving `build/flow/<stage>.odb` and rerun only when its inputs' contents change; `final` writes the GDS with seal ring and fill |
@@ -86,10 +88,9 @@ sign-off command `signoff`, which the project needs and does not contain.
 | `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins) |
 
 `build/` holds every result and is not part of the repository. On this
-machine `bash .ci/run` took 29 minutes from a clean checkout of commit
-3604e89, with an empty HOME and other runs loading the machine, and ended
-with `20 passed, 0 failed` (14 minutes, `18 passed`, for commit 6e528bd on
-a quiet machine). In the clean checkout of commit f2bd518 the flow from
+machine `bash .ci/run` took 19 minutes from a clean checkout of commit
+af63a1a, with an empty HOME, and ended with `20 passed, 0 failed` (29
+minutes for commit 3604e89 while other runs loaded the machine). In the clean checkout of commit f2bd518 the flow from
 synthesis to the ECO stage took 62 minutes at eight threads. In that of
 commit 65b5f84 the ECO stage took 33 minutes and `make signoff` 110 minutes
 in all (the GDS, the whole sign-off run of 70 minutes, the power variants
@@ -148,8 +149,8 @@ in `signoff/pending` with its figure. Open, in order of weight:
   interleaver's `write_start` mutant cannot act (`make mutant-proofs`), but
   sign-off does not read that proof. At a release only the design's own
   bench counts, and it catches 76.7% (bar 85%).
-- The bench's nine runs took 54 to 60 s on a loaded machine in the runs of
-  this session, over the 40 s asked for, and under 40 s in the CI run of
+- The bench's nine runs took 45 to 60 s in the runs of this session, on a
+  machine loaded by other runs, over the 40 s asked for, and under 40 s in the CI run of
   commit 6e528bd on a quiet one.
 - The fill is not in the extracted parasitics, and its density margins are
   thin (run of commit f2bd518): TopMetal1 26.7% (grid alone), Activ 36.9%
