@@ -36,6 +36,11 @@ expect xcheck_unknown_irq fail '^xcheck irq +[1-9][0-9]* unknown' \
 script=tm2_spacing
 expect tm2_close_straps fail '^tm2_wide_spacing_min_um +4\.00 .*FAIL' \
   measure MEASURE_DB=tests/cases/tm2_close_straps.def
+script=routing_layers
+expect signal_on_topmetal1_wire fail '^signal_wires_above_metal5 +1 .*FAIL' \
+  measure MEASURE_DB=tests/cases/signal_on_topmetal1.def
+expect signal_on_topmetal1_via fail '^signal_vias_above_metal5 +2 .*FAIL' \
+  measure MEASURE_DB=tests/cases/signal_on_topmetal1.def
 script=utilization
 expect utilization_sparse fail '^core_utilization_pct .*FAIL' \
   measure MEASURE_DB=tests/cases/utilization_sparse.def

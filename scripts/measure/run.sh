@@ -32,7 +32,7 @@ run() {
   grep -v -e '^\[INFO' -e '^\[WARNING' -e '^OpenROAD' -e '^Features' -e 'license' "$log/$name.log"
 }
 
-for script in utilization scan_chains hold_buffers tm2_spacing; do
+for script in utilization scan_chains hold_buffers tm2_spacing routing_layers; do
   run "$script"
 done
 
