@@ -79,6 +79,11 @@ expect dac_late_clock fail '^FAIL slow: dac_data\[0\] hold margin -' \
   env MEASURE_TOP=dac_late_clock DAC_SDC=tests/cases/dac_late_clock.sdc DAC_BUILD="$log/dac_timing" \
   bash scripts/dac_timing/run.sh tests/cases/dac_late_clock.v
 
+# dac margins, positive but far apart
+expect dac_unbalanced fail '^FAIL margins unequal: setup 2\.[0-9]+ ns at the slow corner, hold 0\.0[0-9]+ ns' \
+  env MEASURE_TOP=dac_unbalanced DAC_SDC=tests/cases/dac_late_clock.sdc DAC_BUILD="$log/dac_unbalanced" \
+  bash scripts/dac_timing/run.sh tests/cases/dac_unbalanced.v
+
 # placed timing, with the dac window counted from an ideal pad input
 expect placement_timing_dac fail '^placement_setup_wns_ns -1\.999 .*FAIL' \
   python3 scripts/placement_timing/check.py tests/cases/placement_timing_dac.log
