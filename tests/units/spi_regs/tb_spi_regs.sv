@@ -134,11 +134,21 @@ module tb_spi_regs;
     sf_collision = collide_sf && u_dut.write_tx_mode;
   end
 
+  // underrun in the cycle after an UNDERRUN write
+  logic follow_write = 1'b0;
+  logic write_seen = 1'b0;
+  logic follow_pulse = 1'b0;
+
+  always @(negedge clk) begin
+    follow_pulse = follow_write && write_seen;
+    write_seen = u_dut.write_underrun;
+  end
+
   // status pulses, one core cycle
   logic [5:0] pulse_bits = 6'd0;
 
   assign {st_fifo_overflow, st_sf_mismatch, st_underrun, st_late_frame, st_sync_lost, sf_start} =
-    pulse_bits | {3'd0, late_collision, 1'b0, sf_collision};
+    pulse_bits | {2'd0, follow_pulse, late_collision, 1'b0, sf_collision};
 
   task automatic pulse(input int index);
     @(negedge clk);
@@ -404,6 +414,25 @@ module tb_spi_regs;
     expect_read(7'h05, 32'hffff_ffff, "UNDERRUN saturates");
     spi_write(7'h05, 32'h0);
     expect_read(7'h05, 32'h0, "UNDERRUN cleared after saturation");
+
+    // an underrun in the cycle after a clearing write counts as one
+    @(negedge clk);
+    u_dut.underrun_high = 16'h0000;
+    u_dut.underrun_low = 16'hffff;
+    repeat (2) @(negedge clk);
+    follow_write = 1'b1;
+    spi_write(7'h05, 32'h0);
+    follow_write = 1'b0;
+    expect_read(7'h05, 32'd1, "UNDERRUN counts one underrun after clearing a full low half");
+    @(negedge clk);
+    u_dut.underrun_high = 16'hffff;
+    u_dut.underrun_low = 16'hffff;
+    repeat (2) @(negedge clk);
+    follow_write = 1'b1;
+    spi_write(7'h05, 32'h0);
+    follow_write = 1'b0;
+    expect_read(7'h05, 32'd1, "UNDERRUN counts one underrun after clearing a saturated count");
+    spi_write(7'h05, 32'h0);
 
     // frames cut short have no effect
     spi_write(7'h04, 32'h0000_0001);
