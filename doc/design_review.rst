@@ -4,9 +4,12 @@ Design review
 Each finding below is a failing case worked through the plan against the
 requirements, with the change that the plan or the specification took for
 it. Findings O, L and B came before design work began, S1 to S5 from a second
-reading of the changed plan, and P1 to P8 from writing the specification.
-Tests are testbench runs (``test=NAME``) and flow stages, as listed in
-:doc:`verification`.
+reading of the changed plan, P1 to P8 from writing the specification and P9
+from checking the interface chapter against the RTL. C1 to C4 correct the
+plan after the first full sign-off run (commit 65b5f84). Tests are testbench
+runs (``test=NAME``, listed in :doc:`verification`), unit tests under
+``tests/units``, flow stages and other ``make`` targets, and checks of the
+sign-off command.
 
 Ordinary operation
 ------------------
@@ -34,7 +37,7 @@ Ordinary operation
      - 8 pF on the DAC pins is above the pad's 2.1 pF Liberty limit
      - none
      - board load kept, pad chosen from its delay tables, outside pins listed as macro pins with the reason
-     - ``signoff``
+     - sign-off ``electrical``, ``make dac-timing``
    * - O4
      - one frame_sync delay cannot hold at every rate
      - medium
@@ -87,7 +90,7 @@ Limits, errors and mode changes
      - broadcast BIST draws 67 to 104 mW against about 8 mW at the functional peak
      - medium
      - one macro at a time, 102,400 cycles
-     - power variant ``bist`` of ``make signoff`` (105.4 mW against 106.2 in func in total, but 96.6 against 66.5 mW without the pads; IR drop 0.76%)
+     - power and IR run of variant ``bist`` on the final database, restated as C2 (typical corner, commit 65b5f84, 105.4 mW against 106.2 mW in func in total, 96.6 against 66.5 mW without the pads, IR drop 0.76%)
 
 Budgets
 -------
@@ -115,7 +118,7 @@ Budgets
      - a falling DAC bit reaches the pin 0.32 ns before ``dac_clk`` at the fast corner with equal leaves
      - medium
      - minimum output delay 0 stated, ``dac_clk`` branched ahead of the DAC registers
-     - ``make dac-timing`` (mid-window at the slow corner, early at the fast one), ``signoff``
+     - ``make dac-timing`` at both corners, sign-off ``slack`` of ``dac_data`` in ``func``, restated as C1
 
 Second review
 -------------
@@ -207,3 +210,41 @@ Specification
      - high
      - a realignment that keeps the frame index keeps the FAC and SDC blocks in use and opens no new slot for them
      - ``test=sync``
+   * - P9
+     - a missed sample in the cycle after a write of UNDERRUN. The registered carry and saturation flags still hold their values from before the write, so with bits 15:0 at 0xFFFF the count reads 0x0001_0001 instead of 1, and a saturated count does not count the sample
+     - low
+     - the write clears both flags as well (commit d608d72), so the count reads 1
+     - the ``spi_regs`` unit test, with an underrun in the cycle after the write from a full low half and from saturation (both fail without the fix)
+
+Corrections after the first full pass
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - B3 restated. In the whole run of commit 65b5f84 the bus changes 0.160 to 1.245 ns after ``dac_clk`` at the fast corner and 0.824 to 2.917 ns at the slow one. Pad and tree delays at the fast corner are about half of those at the slow one, so no lead of ``dac_clk`` centres both, and the hold margin at the fast corner is 0.12 ns against 0.82 ns of setup at the slow one
+     - medium
+     - the aim is equal margins at the pins. A designed delay in the DAC data path brings the slow corner's setup margin and the fast corner's hold margin to about the same value, entered in the DAC timing table of the specification
+     - ``make dac-timing`` at both corners, sign-off ``slack`` of ``dac_data`` in ``func``
+   * - C2
+     - L5 restated. Its failing case was IR drop in BIST, not total power. In the runs of commit 65b5f84 (typical corner) capture and BIST draw 88.7 and 96.6 mW on the core rail against 66.5 mW in func
+     - medium
+     - the requirement is the static IR limit at 1.25 times each mode's own peak, which capture (0.71%) and BIST (0.76%) meet against 1.6% in those runs, even where their core-rail power is above the functional peak. No design change. Power and IR of every variant move to the slow corner
+     - power and IR runs of variants ``capture`` and ``bist`` (``signoff run -D variant=NAME --only power,ir``) on the final database
+   * - C3
+     - routing layer of the ports. The sign-off routing limit of Metal5 counted the 46 signal bond pads, which the kit puts on TopMetal2, so no chip with a pad ring could meet it (``routing`` open in the whole run of commit 65b5f84)
+     - medium
+     - the sign-off routing limit admits the bond-pad port pins on TopMetal2, and the Metal1 to Metal5 rule for signal and clock wires is held on the routed database by ``make measure``
+     - sign-off ``routing``, ``make measure`` (``routing_layers`` found no wire or via above Metal5 and 46 port pins on bond pads on the routed database of commit 65b5f84)
+   * - C4
+     - planned size. The full function at CIC order 4 synthesizes to about 62,400 cells (52,900 without buffers) against the 32,000 planned
+     - medium
+     - the plan's size is corrected to the synthesized figure, and nothing is cut or added. The core is sized from the measured cell area (2,509.92 um square), and the size limit counts 64,000 synthesized cells
+     - sign-off ``size`` (62,484 cells in the whole run of commit 65b5f84), ``make measure`` (utilization 54.0% in that run)

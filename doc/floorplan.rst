@@ -15,7 +15,10 @@ scan stitching, the clock tree and timing repair, at 53% utilization (cells
 and macros over the core area). The cell area is taken from the placed
 design, which already holds the scan flops and the buffers of electrical
 repair, and the growth after placement is the one measured through the
-clock tree stage.
+clock tree stage. The areas below are from the flow run recorded in "Clock
+tree and global route" (commit 9083651). In the whole run of commit 65b5f84
+the cells after the ECO take 0.960 mm2, and ``make measure`` gives 54.0%
+utilization.
 
 =================================== =============== ==========================================
 quantity                            value           source
@@ -43,9 +46,13 @@ that sites and rows fall on their grids counted from the die origin. Core
 coordinates below are counted from that corner.
 
 Routing tracks on Metal1 to Metal5 are 0.48 um apart in x and 0.42 um in y,
-which is the site width and a ninth of the row height. Signals route on Metal2
-to Metal5, with Metal1 inside the cells. TopMetal1 and TopMetal2 carry only the
-power grid and the pad ring.
+which is the site width and a ninth of the row height. Signals and clocks
+route on Metal2 to Metal5, with Metal1 inside the cells. TopMetal1 and
+TopMetal2 carry the power grid and the pad ring, and TopMetal2 also holds the
+port pins of the 46 signal pads, the 70 um bond pads that the kit's pad cells
+put there. The sign-off routing limit therefore admits TopMetal2, and the rule
+that no signal or clock wire runs above Metal5 is measured on the routed
+database by ``make measure``.
 
 Macros
 ------
@@ -113,8 +120,15 @@ Clock tree
 ----------
 
 The tree is built by ``flow/scripts/cts.tcl`` after the chains are
-stitched. Each of the four group clock gates is first moved to the centre
-of the bounding box of its own sinks, which is where the tree builder roots
+stitched. The figures of the earlier trees that this section compares with
+are from the flow run recorded in "Clock tree and global route" (commit
+9083651), and those of the tree as built from the run recorded in "Detailed
+route and GDS" (commit 89ce02c). In the whole run of commit 65b5f84 the
+insertion delay is 2.933 ns at the slow corner on extracted parasitics
+(``make measure``).
+
+Each of the four group clock gates is first moved to the centre of the
+bounding box of its own sinks, which is where the tree builder roots
 that group's tree, so the gate cell (``sg13g2_slgcp_1``) drives a short net
 and the trunk from the ``core_clk`` pad carries the distance on
 ``sg13g2_buf_16`` buffers. With all four gates at the common load centre the
@@ -164,7 +178,11 @@ even a branch from the pad net itself needs six buffers and arrives 1.52 ns
 after the pad, and the lead is 1.10 ns. The bus then changes about 2.7 ns
 after ``dac_clk`` at the slow corner (setup slack 1.04 ns) and 0.19 ns after
 it at the fast corner (hold slack 0.14 ns), so it is not centred in its
-window. The window is judged with one corner
+window. In the whole run of commit 65b5f84 the lead is 1.09 ns, and the
+setup margin at the slow corner and the hold margin at the fast corner are
+0.82 and 0.12 ns (``make dac-timing``). No lead centres both corners, so the
+margins are balanced by a designed delay in the DAC data path, as the
+specification sets out under DAC timing. The window is judged with one corner
 loaded at a time, because with both corners in one session the forwarded
 clock takes its latency from the other corner. The flow's own SDC therefore
 leaves the functional DAC window out of repair.

@@ -61,8 +61,9 @@ ports                                           reference edge          minimum 
 ``dac_data`` therefore changes at the pins between 0 and 4.05 ns after
 ``dac_clk`` rises and is stable for the rest of the period. ``frame_sync``
 may change from 2.0 ns after a rising edge of ``core_clk`` at its pin and must
-be stable from 5.787 ns after it until 2.0 ns after the next rising edge. ``irq``, the resets and ``test_mode`` are
-asynchronous to the reader. The DAC pins and ``dac_clk`` drive 8 pF.
+be stable from 5.787 ns after it until 2.0 ns after the next rising edge.
+``irq``, the resets and ``test_mode`` are asynchronous to the reader. The DAC
+pins and ``dac_clk`` drive 8 pF.
 
 Stream input
 ------------
@@ -104,17 +105,23 @@ A block that is incomplete when its slot begins is replaced by a block of
 zeros, whose cells are still sent at their places, and ``LATE_FRAME`` is set.
 The rest of the late block is discarded as it arrives, and the next block of
 the channel is used in its own slot. A block not begun when its slot begins
-leaves the same zeros, and the next block to arrive fills the next slot. A byte with ``strm_sof`` high arriving while a block
-of its channel is incomplete discards the incomplete block. A block longer
-than its length is truncated at its length, and the excess bytes up to the
-next ``strm_sof`` of its channel are dropped.
+leaves the same zeros, and the next block to arrive fills the next slot. A
+block counts as complete from the cycle after the encoder writes its last
+label, so a block completed in the cycle of its slot is late. A byte with
+``strm_sof`` high arriving while a block of its channel is incomplete discards
+the incomplete block. A block longer than its length is truncated at its
+length, and the excess bytes up to the next ``strm_sof`` of its channel are
+dropped.
 
 ``strm_ready`` is low while ``rst_n`` or ``strm_rst_n`` is asserted, while a
 BIST run holds the data path in reset, and while the crossing FIFO is full.
 The input FIFO holds 1024 words of one to three bytes of one channel.
-``FIFO_LEVEL`` gives its word count. ``FIFO_OVERFLOW`` is set when a word
-reaches the full input FIFO and is lost, which the ready handshake prevents in
-normal operation.
+``FIFO_LEVEL`` gives its word count, including words already read ahead for
+the encoder. When the input FIFO is full, the crossing FIFO behind it fills
+and ``strm_ready`` falls, so every byte, ``strm_sof`` bytes included, waits at
+the port until it can be stored. No byte is lost or reordered by a full FIFO.
+``FIFO_OVERFLOW`` would mark a word that reached the full input FIFO. The
+handshake rules that out, so the bit always reads 0.
 
 SPI
 ---
@@ -136,23 +143,26 @@ write       4 data bytes, bits 31 to 0                       40
 read        1 dummy byte (``spi_miso`` low), 4 data bytes    48
 =========== ================================================ ==============================
 
-A write takes effect after its 40th rising edge. The value is applied in
-``core_clk`` at most 8 core cycles after that edge, and a read in the next
-frame returns it. A frame with fewer edges than its length when ``spi_cs_n``
-rises has no effect, and edges past the length are ignored.
+A write takes effect after its 40th rising edge. The value is applied at the
+third or fourth rising edge of ``core_clk`` after that edge, within 46.3 ns,
+and a read in the next frame returns it. A frame with fewer edges than its
+length when ``spi_cs_n`` rises has no effect, and edges past the length are
+ignored.
 
 A read is requested on the 8th rising edge (the last address bit). The
-register is sampled in one core cycle between that edge and the 16th falling
-edge, and its bit 31 appears on ``spi_miso`` after the 16th falling edge. An
-event in the same core cycle as the sample is seen by the next read.
-``spi_miso`` is low during the command and dummy bytes, in write frames and
-while ``spi_cs_n`` is high.
+register is sampled at the third or fourth rising edge of ``core_clk`` after
+that edge, within 46.3 ns, and its bit 31 appears on ``spi_miso`` after the
+16th falling edge. An event in the same core cycle as the sample is seen by
+the next read. No register changes when it is read, so a read frame cut short
+after its 8th edge has no effect either. ``spi_miso`` is low during the
+command and dummy bytes, in write frames and while ``spi_cs_n`` is high.
 
 Registers
 ---------
 
 Registers are 32 bits. Unused bits read 0, unknown addresses read 0 and ignore
-writes, and writes to read-only registers are ignored.
+writes, and writes to read-only registers are ignored. No register is cleared
+by a read.
 
 ======= ============== =================== ============== ============================================================
 address name           access              reset          fields
@@ -205,7 +215,11 @@ FIFO_OVERFLOW  a word reaches the full input FIFO and is lost
 
 ``UNDERRUN`` counts the baseband samples of a due symbol that the IFFT could
 not deliver at their ``bb_strobe``, each sent as zero. The two symbol periods
-after a start or realignment have no symbol due and are not counted.
+after a start or realignment have no symbol due and are not counted. Missed
+samples are at least ``BB_PERIOD`` cycles apart. A write of any value clears
+the count, and a sample missed in the cycle of the write counts as the first
+after it. The cases in which a write meets a missed sample are in the table
+of requests that meet.
 
 ``irq`` is the OR over bits 5:1 of STATUS AND IRQ_EN, from a register in
 ``core_clk``. It falls one cycle after the last enabled sticky bit is cleared
@@ -223,6 +237,12 @@ filter, CIC and NCO are cleared. Transmission resumes at the next super-frame
 pulse while ``TX_EN`` is 1. The encoder's blocks in hand and the interleaver's
 history are kept across the stop.
 
+A write of ``NCO_FREQ`` does not stop transmission. The phase accumulator
+adds the new step from the edge after the one that applies the write, without
+a clear or a jump of phase, so the carrier changes frequency with a continuous
+phase. Writes of ``IRQ_EN`` and ``STATUS_CLR`` change the registers at the
+edge that applies them, and ``irq`` follows one cycle later.
+
 frame_sync
 ----------
 
@@ -230,7 +250,11 @@ frame_sync
 run of high samples. A pulse of exactly one cycle marks the start of a
 transmission frame, and a pulse of two or more cycles the start of a super
 frame (transmission frame 0). The frame starts at the first high sample, and
-its kind is known one cycle later. A frame is 15 x 1280 x ``BB_PERIOD``
+its kind is known one cycle later. The timer leaves reset two cycles after
+``rst_n`` rises and two cycles after a BIST run ends, and it sees a pulse
+only if the first high sample comes at the second rising edge after that or
+later. A pulse that is already high when the timer leaves reset is ignored.
+A frame is 15 x 1280 x ``BB_PERIOD``
 cycles, so the timer expects the next pulse that many cycles after the first
 high sample of the last one, and a super-frame pulse every third frame.
 
@@ -263,7 +287,9 @@ together, and sends 0 to the DAC until the first sample of the new frame. A
 realignment that keeps the frame index keeps the FAC and SDC blocks in use
 and opens no new slot for them. A pulse is taken with the value that
 ``TX_EN`` has in the cycle after its first high sample, when its kind is
-known.
+known. A stop in that cycle (``TX_EN`` at 0, or a write of ``BB_PERIOD``
+applied at the edge that begins it) takes precedence, and the pulse is
+ignored.
 
 The first baseband sample of symbol 0 enters the upconverter
 
@@ -316,8 +342,12 @@ rises at least two core cycles after the last change of a FAIL bit, so a
 capture that reads DONE at 1 reads the final FAIL bits. BIST_STATUS is
 captured at Capture-DR from bits held in ``core_clk``. A bit that changes in
 the capture window may be read with its old or new value. A RUN request while
-BUSY is 1 is ignored. ``jtag_trst_n`` does not stop a run, and ``rst_n`` stops
-it and clears BIST_STATUS.
+BUSY is 1 is ignored, and so is one that reaches ``core_clk`` in the cycle in
+which DONE rises. The CHECK and macro bits of an ignored request do not change
+the run. ``jtag_trst_n`` neither stops a run nor cancels a request already
+made at Update-DR, but it may clear that request's CHECK and macro bits
+before they reach ``core_clk``. ``rst_n`` stops a run and clears
+BIST_STATUS, and an Update-DR while ``rst_n`` is asserted makes no request.
 
 Memory BIST against functional traffic
 --------------------------------------
@@ -357,12 +387,15 @@ reset             asserted, released       clears                           port
 core cycles after it, since the SPI shift side is released by the core's
 synchronized reset, and the first frame after that is taken in full.
 ``jtag_trst_n`` must rise while ``jtag_tms`` is high, so that the controller
-stays in Test-Logic-Reset at the first ``jtag_tck`` edge. No port accepts a transfer while the logic
-behind it is in reset: SPI frames during ``rst_n`` have no effect, and
-``strm_ready`` rises no earlier than the second rising ``strm_clk`` edge after
-the release of ``rst_n`` or ``strm_rst_n``. A byte offered in the first cycle
-in which ``strm_ready`` is high is transferred. The TAP is usable in the first
-``jtag_tck`` cycle after ``jtag_trst_n`` rises.
+stays in Test-Logic-Reset at the first ``jtag_tck`` edge.
+
+No port accepts a transfer while the logic behind it is in reset. SPI frames
+during ``rst_n`` have no effect. ``strm_ready`` rises at the third rising
+``strm_clk`` edge after the release of ``rst_n`` or ``strm_rst_n``, or at the
+fourth where the release falls too close to the first edge for the
+synchronizer. A byte offered in the first cycle in which ``strm_ready`` is
+high is transferred. The TAP is usable in the first ``jtag_tck`` cycle after
+``jtag_trst_n`` rises.
 
 ``strm_rst_n`` alone keeps the crossing FIFO's pointers, which only ``rst_n``
 clears. While the synchronized ``strm_rst_n`` is asserted the core side stops
@@ -370,8 +403,7 @@ reading. After it ends, the core side discards the entries written before the
 reset and then every byte up to the next ``strm_sof``. The encoder discards
 the incomplete block of each channel when the next ``strm_sof`` of that
 channel arrives. No byte is therefore used twice, and no fragment joins
-another block. A byte offered in the same ``strm_clk`` cycle in which
-``strm_rst_n`` is asserted is not transferred.
+another block.
 
 After ``rst_n`` the frame timer is idle until a super-frame pulse with
 ``TX_EN`` at 1, and a release before any of the three frames of a super frame
@@ -381,25 +413,148 @@ every reset follows ``rst_n``.
 Requests that meet
 ------------------
 
-========================================================= ================================================================================
-requests                                                  outcome
-========================================================= ================================================================================
-STATUS_CLR write and a core set of the same bit in one    the set wins, the bit stays 1
-cycle
-UNDERRUN write and a missed sample in one cycle           the counter reads 1 after the cycle
-SPI read and a register update in its sample cycle        the read returns the value before the update
-TX_MODE write applied in the ``sf_start`` cycle           the active copy takes the previous value, the write takes effect at the next
-                                                          ``sf_start``
-``BB_PERIOD`` write or ``TX_EN`` clear mid-signal         transmission stops at once and resumes at the next super-frame pulse
-``TX_EN`` write and a pulse close together                the pulse counts if ``TX_EN`` is 1 in the cycle after its first high sample
-BIST run and stream, SPI or ``frame_sync`` traffic        the data path is held in reset as above, the register port keeps working
-BIST request while a run is busy                          ignored
-``strm_rst_n`` and a byte transfer in one ``strm_clk``    the byte is not transferred
-cycle
-``strm_rst_n`` while a block crosses to ``core_clk``      the block is discarded, the next block with ``strm_sof`` is used
-``rst_n`` during an SPI frame                             the frame has no effect
-``rst_n`` during a BIST run                               the run stops, BIST_STATUS reads 0
-``jtag_trst_n`` during a BIST run                         the run continues, its status is read after the TAP leaves reset
-block completed by the encoder in the cycle of its slot   the order is free: the block is used or treated as late
-two sticky bits set in one cycle                          both are set
-========================================================= ================================================================================
+Two requests meet when they reach one register, port or unit in the same
+core cycle, or while one of them is still crossing between clocks. The table
+gives the outcome of every such case. Where the design gives no order, the
+table says that the order is free, and a testbench must accept either
+outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - resource
+     - requests
+     - outcome
+   * - STATUS bits 5:1
+     - STATUS_CLR write and a set of the same bit in one cycle
+     - The set wins, and the bit stays 1.
+   * - STATUS bits 5:1
+     - two or more bits set in one cycle
+     - Every one of them is set.
+   * - ``irq``
+     - a set, a STATUS_CLR write and an IRQ_EN write, in any combination in
+       one cycle
+     - ``irq`` follows the new STATUS and IRQ_EN values one cycle after they
+       change.
+   * - UNDERRUN
+     - write and a missed sample in one cycle
+     - The count reads 1 after that cycle.
+   * - UNDERRUN
+     - a missed sample in the cycle after a write is applied
+     - The count reads 1, whatever its value before the write, including
+       0xFFFF in bits 15:0 and a saturated count.
+   * - UNDERRUN and every other register
+     - SPI read sampled in a cycle in which the register changes
+     - The read returns the value before the change, and the next read sees
+       the change. No register clears on a read.
+   * - TX_MODE
+     - write applied at the edge that ends an ``sf_start`` cycle while
+       transmitting
+     - The active copy keeps its value, and the written value becomes active
+       at the next ``sf_start``.
+   * - TX_MODE
+     - write applied at the edge at which the timer starts
+     - The written value is active from the start.
+   * - TX_MODE
+     - write while a block is being coded
+     - The block keeps the mode that was active at its first byte. At its
+       slot it is late if that differs from the mode then active.
+   * - NCO_FREQ
+     - write while transmitting
+     - Transmission goes on. The accumulator adds the new step from the edge
+       after the one that applies the write, with a continuous phase.
+   * - CTRL, BB_PERIOD
+     - ``BB_PERIOD`` write or ``TX_EN`` clear while transmitting
+     - Transmission stops at once and resumes at the next super-frame pulse
+       with ``TX_EN`` at 1.
+   * - CTRL, BB_PERIOD, ``frame_sync``
+     - a stop (``TX_EN`` at 0, or a ``BB_PERIOD`` write applied at the edge
+       before) in the cycle after a pulse's first high sample
+     - The stop wins, and the pulse is ignored.
+   * - CTRL, ``frame_sync``
+     - ``TX_EN`` write and a pulse close together
+     - The pulse counts if ``TX_EN`` is 1 in the cycle after its first high
+       sample.
+   * - every register
+     - write during a BIST run
+     - The write is applied. The timer is idle, so the active TX_MODE follows
+       at once, and a ``BB_PERIOD`` write or a ``TX_EN`` clear has no further
+       effect.
+   * - SPI port
+     - ``spi_cs_n`` rises after the 40th edge of a write, before the write is
+       applied
+     - The write is applied.
+   * - SPI port
+     - ``rst_n`` during a frame, or between the 40th edge of a write and the
+       cycle that applies it
+     - The frame has no effect, and every register takes its reset value.
+   * - SPI port
+     - frame during a BIST run
+     - The frame is served. STATUS reads ALIGNED and FIFO_LEVEL as 0, and the
+       held data path sets no sticky bit.
+   * - BIST controller
+     - RUN request while BUSY is 1, or reaching ``core_clk`` in the cycle in
+       which DONE rises
+     - The request is ignored, and its CHECK and macro bits do not change the
+       run.
+   * - BIST controller
+     - Update-DR with RUN at 1 while ``rst_n`` is asserted
+     - No request is made. The core reset ends two core cycles after
+       ``rst_n`` rises, and an Update-DR at that moment may or may not make a
+       request (the order is free).
+   * - BIST controller
+     - ``jtag_trst_n`` after Update-DR, while the request crosses to
+       ``core_clk``
+     - The run starts. Its CHECK and macro bits are those of the request or
+       0, because ``jtag_trst_n`` clears the held bits, and the order is free.
+   * - BIST controller
+     - ``jtag_trst_n`` during a run
+     - The run continues. Its status is read after the TAP leaves reset.
+   * - BIST controller
+     - ``rst_n`` during a run
+     - The run stops, and BIST_STATUS reads 0.
+   * - BIST_STATUS
+     - Capture-DR while a bit changes in ``core_clk``
+     - Each bit is read with its old or its new value. A capture that reads
+       DONE at 1 reads the final FAIL bits.
+   * - data path
+     - BIST start during stream traffic, a transform or transmission
+     - The data path and the frame timer are held in reset from the start
+       until two cycles after the run ends. The FIFO contents and a byte
+       crossing from ``strm_clk`` are lost, ``dac_data`` is 0, and
+       transmission resumes at the next super-frame pulse with ``TX_EN`` at 1.
+   * - ``frame_sync``
+     - pulse during a BIST run, or first sampled high less than two edges
+       after the timer leaves reset
+     - The pulse is ignored.
+   * - crossing FIFO
+     - byte offered, ``strm_sof`` or not, while the crossing FIFO is full,
+       also because the input FIFO is full
+     - ``strm_ready`` is low and the byte waits at the port. It is
+       transferred in the first cycle with ``strm_ready`` high, and no byte is
+       lost or reordered.
+   * - stream side
+     - ``strm_rst_n`` asserted and a byte offered at the next rising
+       ``strm_clk`` edge
+     - The byte is not transferred. Where the assertion and the edge
+       coincide, the order is free.
+   * - crossing FIFO
+     - ``strm_rst_n`` while a block crosses to ``core_clk``
+     - The bytes written before the reset are discarded with the rest of the
+       block, and the next block opened by ``strm_sof`` is used.
+   * - crossing FIFO
+     - ``rst_n`` while bytes cross to ``core_clk``
+     - The bytes are lost with the FIFO contents. After the release no byte is
+       used before the next ``strm_sof``.
+   * - encoder block
+     - block completed in the cycle of its slot
+     - The block is late.
+   * - encoder block
+     - first byte of a block reaching the encoder in the cycle of a slot that
+       finds the previous block of its channel late
+     - The new block is discarded with the late one, and the channel waits
+       for the next ``strm_sof``.
+   * - frame timer
+     - pulse close to the timer's own frame start
+     - As in the table of pulses under frame_sync.

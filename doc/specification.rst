@@ -15,6 +15,10 @@ budget is shared between levels. What is seen at the ports and registers is
 given in :doc:`interface`, the boundaries between units in :doc:`units`, and
 the arithmetic of each unit in its own chapter of the data path section.
 
+The targets hold at the slow corner (1.08 V, 125 C, maximum RC) with 5% OCV,
+and hold is checked at the fast corner (1.32 V, -40 C, minimum RC) as well.
+A figure from the typical corner (1.20 V, 25 C) says so.
+
 Rates
 -----
 
@@ -69,31 +73,44 @@ it guard interval first. A complex half-band filter doubles the rate to
 quadrature mixer with the NCO gives the real DAC sample, rounded and saturated
 to 16 bits.
 
-============ ============================================================= ======================== ==============
-module       function                                                      memory                   planned cells
-============ ============================================================= ======================== ==============
-strm_if      byte input on ``strm_clk``, Gray-pointer FIFO, byte packing   none                     900
-in_fifo      input FIFO, level and overflow status                         1 x 1024x32              600
-mlc_enc      energy dispersal, multilevel coding, bit interleaving,        2 x 1024x64              3,500
+============ ============================================================= ============ ======== ===========
+module       function                                                      memory       planned  synthesized
+============ ============================================================= ============ ======== ===========
+strm_if      byte input on ``strm_clk``, Gray-pointer FIFO, byte packing   none         900      900
+in_fifo      input FIFO, level and overflow status                         1 x 1024x32  600      990
+mlc_enc      energy dispersal, multilevel coding, bit interleaving,        2 x 1024x64  3,500    4,687
              FAC and SDC coding
-cell_ilv     MSC long interleaving over five multiplex frames              2 x 2048x64              1,500
-frame_bld    frame tables, QAM mapping, pilots, FAC and SDC cells          none                     4,000
-ifft         1152-point (4x4x4x3x3x2) or 1024-point (4^5) transform,       3 x 1024x64              7,500
+cell_ilv     MSC long interleaving over five multiplex frames              2 x 2048x64  1,500    2,860
+frame_bld    frame tables, QAM mapping, pilots, FAC and SDC cells          none         4,000    3,825
+ifft         1152-point (4x4x4x3x3x2) or 1024-point (4^5) transform,       3 x 1024x64  7,500    19,753
              block scaling, guard interval on unload
-hb_interp    complex half-band interpolator, 48 to 96 kHz                  none                     1,500
-upconv       CIC interpolator, NCO, mixer, rounding, DAC output stage      none                     11,000
-frame_tmr    alignment to ``frame_sync``, strobes, SFN delay               none                     400
-spi_regs     SPI slave (mode 0) and register file                          none                     1,500
-jtag_tap     IEEE 1149.1 TAP with IDCODE, BYPASS and BIST registers        none                     500
-mbist        March C- controller and one collar per SRAM                   none                     1,000
-clkrst       reset synchronizers, test clock muxes, group clock gates      none                     200
-============ ============================================================= ======================== ==============
+hb_interp    complex half-band interpolator, 48 to 96 kHz                  none         1,500    4,734
+upconv       CIC interpolator, NCO, mixer, rounding, DAC output stage      none         11,000   21,260
+frame_tmr    alignment to ``frame_sync``, strobes, SFN delay               none         400      388
+spi_regs     SPI slave (mode 0) and register file                          none         1,500    1,031
+jtag_tap     IEEE 1149.1 TAP with IDCODE, BYPASS and BIST registers        none         500      309
+mbist        March C- controller and one collar per SRAM                   none         1,000    1,538
+clkrst       reset synchronizers, test clock muxes, group clock gates      none         200      63
+============ ============================================================= ============ ======== ===========
 
-The estimates add up to 34,100 cells against the planned 32,000. The CIC order
-moves the count by about 1,800 cells a step and is set at the first synthesis
-(5 planned, 4 to 6 accepted). Throughput does not depend on it. Order 4 was
-taken, because it comes nearest the planned count; its first CIC image still
-lies 61.9 dB below the carriers (:doc:`datapath/upconv`).
+The planned counts are the estimates made before the RTL and add up to
+34,100 cells against the 32,000 of the original plan. The synthesized counts
+are those of the first synthesis of the integrated RTL (``make synth`` with
+ORFS, recorded in the run record "First synthesis of the integrated RTL",
+committed with d7212ff), before ABC's buffers are removed. ``mbist`` includes
+the eight collars, and 21 cells of core glue are not listed.
+
+The full function at CIC order 4 synthesizes to about 62,400 cells, 52,900
+without buffers (62,359 and 52,897 in that run, and 62,484 in the whole
+sign-off run of commit 65b5f84). The plan's size is corrected to that figure,
+and nothing is cut or added to meet the old one. The IFFT and the upconverter
+hold most of the difference. The sign-off size limit counts synthesized cells
+against 64,000.
+
+The CIC order moves the count by about 1,800 cells a step and is set at the
+first synthesis (5 planned, 4 to 6 accepted). Throughput does not depend on
+it. Order 4 was taken, because it comes nearest the planned count. Its first
+CIC image still lies 61.9 dB below the carriers (:doc:`datapath/upconv`).
 
 The half-band filter is needed for the spectrum. A CIC filter interpolating
 directly from 48 kHz leaves the first image of the top carrier (14.58 kHz) at
@@ -247,8 +264,9 @@ corner, so a balanced tree would need about two delay cells on each of the
 read margin, and leaves over 10 ns of input setup.
 
 The ``dac_clk`` branch leaves the tree ahead of the DAC output registers, so
-that the data changes at the pins near the middle of the window after
-``dac_clk`` rises at both corners (see DAC timing).
+that the data changes at the pins inside the window after ``dac_clk`` rises
+at both corners, with the setup margin at the slow corner and the hold margin
+at the fast corner about equal (see DAC timing).
 
 The crossings are ``strm_clk`` to ``core_clk`` through the Gray-pointer FIFO,
 ``spi_sclk`` and ``jtag_tck`` to and from ``core_clk`` through a toggle request
@@ -386,20 +404,41 @@ between 0 and 11.574 - 7.52 = 4.05 ns after ``dac_clk`` rises, and that window
 holds the launch, the clock skew between the DAC registers and the
 ``dac_clk`` output, and both pads. With equal clock leaves a falling bit
 reaches the pin 0.32 ns before ``dac_clk`` at the fast corner
-(0.95 x (0.23 + 1.35) - 1.05 x 1.69 - 0.05), while setup at the slow corner
-has 2.76 ns spare. Taking ``dac_clk`` from the tree ahead of the DAC registers
-moves the data change towards the middle of the window at both corners.
+(0.95 x (0.23 + 1.35) - 1.05 x 1.69 - 0.05, from the pad's Liberty tables at
+8 pF), while setup at the slow corner has 2.76 ns spare. ``dac_clk`` is
+therefore taken from the tree ahead of the DAC registers.
+
+The change at the pins cannot sit in the middle of the window at both
+corners. Pad and tree delays at the fast corner are about half of those at the
+slow one, so the change moves by about 1.2 ns between them, and no lead of
+``dac_clk`` centres both. The aim is therefore equal margins at the pins. The
+setup margin at the slow corner and the hold margin at the fast corner are
+brought to about the same value by a designed delay in the DAC data path. The margins
+are measured by ``make dac-timing`` on the final database, with extracted
+parasitics at each corner.
+
+================================= ================================ ==========================
+figure                            whole run of commit 65b5f84      run with the data delay
+================================= ================================ ==========================
+change after ``dac_clk``, slow    0.824 to 2.917 ns                not run yet
+change after ``dac_clk``, fast    0.160 to 1.245 ns                not run yet
+setup margin at the pins, slow    0.820 ns (``dac_data[5]``)       not run yet
+hold margin at the pins, fast     0.120 ns (``dac_data[8]``)       not run yet
+================================= ================================ ==========================
+
+The run of commit 65b5f84 had no data delay.
 
 Floorplan
 ---------
 
 The eight macros take 2.44 mm2 (one 0.140 mm2, five 0.264 mm2 and two
-0.492 mm2). The placed cell area after scan, clock tree and repair is
-expected near 0.80 mm2. At 53% utilization, counted over cells and macros,
-the core needs (0.80 + 2.44) / 0.53 = 6.12 mm2, so it is about 2,480 um
-square. The pad ring, bond pads and seal ring add about 370 um on each side,
-so the die is about 3,220 um square. The core size is set again from the
-placed area after the first complete placement.
+0.492 mm2). The plan expected about 0.80 mm2 of cells after scan, clock tree
+and repair. At 53% utilization, counted over cells and macros, that needs
+(0.80 + 2.44) / 0.53 = 6.12 mm2, a core of about 2,480 um square and, with
+about 370 um of pad ring, bond pads and seal ring on each side, a die of about
+3,220 um. The core was set again from the cell area measured at the clock
+tree stage (0.933 mm2), which gives a core of 2,509.92 um and a die of
+3,250 um square. :doc:`floorplan` derives both.
 
 No macro is rotated. Their Metal4 supply pins then stay vertical under the
 horizontal Metal5 straps that join them to the grid, and every signal pin lies
@@ -426,7 +465,11 @@ controller and frame timer, under their pads. The clock trunk enters from the
 ``core_clk`` pad through a gap in the south row. Channels between macros are
 at least 40 um wide, and every pin face opens onto at least 140 um.
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 and
+Signal and clock wires route on Metal1 to Metal5. The chip's signal ports
+are the 70 um bond pads of the signal pads, which the kit's pad cells put on
+TopMetal2, so the sign-off routing limit admits the port pins on TopMetal2.
+The Metal1 to Metal5 rule for signal and clock wires is held on the routed
+database by ``make measure``. The grid has Metal1 rails, TopMetal1 and
 TopMetal2 straps and a core ring on both, joined to the twelve core supply
 pads, and Metal5 stripes over each SRAM join its Metal4 supply pins to
 TopMetal1. TopMetal2 lines wider than 5 um keep 5 um from neighbours that run
@@ -435,30 +478,71 @@ beside them for over 50 um.
 Power
 -----
 
-Static IR drop must stay within 2% of each rail at 1.25 times each mode's peak
-power. The drop is linear in the current, so each run at the peak itself is
-held to 2% / 1.25 = 1.6% of the rail, 17.3 mV at 1.08 V.
+Static IR drop must stay within 2% of each rail at 1.25 times each mode's own
+peak power. The drop is linear in the current, so each run at the peak itself
+is held to 2% / 1.25 = 1.6% of the rail, 17.3 mV at 1.08 V. The limit applies
+to every mode at its own peak, so capture and BIST meet it with their own IR
+figures even where their power on the core rail is above the functional
+peak.
 
-========== ============================================================ ===================================
+========== ============================================================ ==========================================
 mode       peak                                                         run
-========== ============================================================ ===================================
-func       mode B, 20 kHz, 64-QAM, NCO at 26.1 MHz, a window over a      signoff IR drop, ``func`` variant
-           transform
-shift      random fill shifting through every chain                     signoff IR drop, ``shift`` variant
-capture    one functional cycle, below the functional peak              power run on the final netlist
-bist       one macro under test, data path in reset                     power run on the final netlist
-========== ============================================================ ===================================
+========== ============================================================ ==========================================
+func       mode B, 20 kHz, 64-QAM, NCO at 26.1 MHz, a window over a      ``make signoff``, variant ``func``
+           transform (``test=workload``)
+shift      random fill shifting through every chain (``test=shift``)    variant ``shift``, ``--only power,ir``
+capture    two capture cycles after a random scan load                  variant ``capture``, ``--only power,ir``
+           (``test=capture``)
+bist       March C- on ``u_ci_mem0``, data path in reset                variant ``bist``, ``--only power,ir``
+           (``test=bist_peak``)
+========== ============================================================ ==========================================
 
-BIST of all eight macros at once would draw 67 to 104 mW from the SRAMs
-alone, against about 8 mW in the functional peak window, which is why it tests
-one macro at a time.
+The variants run on the final database and netlist, each with the activity
+of its own bench run. BIST of all eight macros at once would draw 67 mW (slow
+corner) to 104 mW (fast corner) in the SRAMs alone, from their datasheets,
+which is why the controller tests one macro at a time.
+
+The targets are set at the slow corner, and the power and IR runs of the
+sign-off variants are made at the slow corner (1.08 V, 125 C). The runs of
+commit 65b5f84 were made at the typical corner (1.20 V, 25 C), the sign-off
+tool's default for power, where the limit of 1.6% is 19.2 mV. Their figures
+are kept below for the record. The SRAM macros have Liberty views at all
+three corners, so no power or IR figure here rests on a typical-only model.
+
+Typical corner (1.20 V, 25 C), final database of commit 65b5f84:
+
+========== ============ ================== ============== =============================================
+mode       power (mW)   core rail (mW)     IR drop, VDD   run
+========== ============ ================== ============== =============================================
+func       106.2        66.5               0.56%          ``make signoff``, variant ``func``
+shift      45.8         not recorded       0.22%          ``make signoff``, variant ``shift``
+capture    104.2        88.7               0.71%          variant ``capture``, ``--only power,ir``
+bist       105.4        96.6               0.76%          variant ``bist``, ``--only power,ir``
+========== ============ ================== ============== =============================================
+
+``make signoff`` runs power alone for capture and BIST, so their IR figures
+come from ``signoff run signoff/barberry_exc.toml -D variant=NAME --only
+power,ir`` on the same database.
+
+Slow corner (1.08 V, 125 C), final run:
+
+========== ============ ================== ============== =============================================
+mode       power (mW)   core rail (mW)     IR drop, VDD   run and commit
+========== ============ ================== ============== =============================================
+func       not run yet  not run yet        not run yet
+shift      not run yet  not run yet        not run yet
+capture    not run yet  not run yet        not run yet
+bist       not run yet  not run yet        not run yet
+========== ============ ================== ============== =============================================
+
+The core rail column is the power without the pads.
 
 Sizes and margins
 -----------------
 
-============================================== =========================== ======================================
+============================================== =========================== ====================================================
 quantity                                       value                       derivation
-============================================== =========================== ======================================
+============================================== =========================== ====================================================
 symbol period at 1800 / 32                     2,304,000 / 40,960 cycles   1280 x ``BB_PERIOD``
 transform at 32, mode A                        7,014 of 40,960             6 passes x 2 x 576 words
 interleaving at a boundary, mode A 20 kHz      about 6,730 of 40,960       612 reads + 6,118 writes
@@ -468,10 +552,10 @@ interleaver capacity                           30,590 of 40,960 labels     5 x 6
 DAC data window at the pins                    0 to 4.05 ns                11.574 - 7.52
 ``frame_sync`` window at the pins              5.787 to 13.574 ns          input delay 2.0 to 50% of the period
 IR drop at peak                                1.6% per rail               2% / 1.25
-core size                                      about 2,510 um square       (0.85 + 2.44) mm2 / 0.53, rounded to rows
-die size                                       about 3,250 um square       core + 2 x 370 um
+core size                                      2,509.92 um square          (0.933 + 2.443) mm2 / 0.53, down to 83 x 30.24 um
+die size                                       3,250 um square             core + 2 x (50 + 320) um, rounded up
 BIST length                                    102,400 cycles              10 x words, one macro at a time
-============================================== =========================== ======================================
+============================================== =========================== ====================================================
 
 Data path chapters
 ------------------

@@ -208,8 +208,8 @@ upconv to pads
 ~~~~~~~~~~~~~~
 
 ``dac_data[15:0]`` changes once per core cycle, from a register clocked on the
-last cycle before the pad. Offset binary or two's complement is stated in the
-register map. ``dac_clk`` is forwarded by ``exc_core`` from the core clock tree.
+last cycle before the pad, in two's complement. ``dac_clk`` is forwarded by
+``exc_core`` from the core clock tree.
 
 Timing signals
 --------------
@@ -245,8 +245,9 @@ Registers (spi_regs outputs)
 protection level), ``cfg_bb_period[10:0]``, ``cfg_nco_freq[31:0]``. The mode
 fields are the active copy. It follows the written register while the frame
 timer is idle (``tx_active`` low) and loads from it only at ``sf_start`` while
-the timer runs. Status inputs: ``st_underrun`` (pulse), ``st_late_frame``
-(pulse), ``st_sync_lost`` (pulse), ``st_fifo_level[10:0]``, ``st_aligned``.
+the timer runs. Status inputs: ``st_underrun``, ``st_late_frame``,
+``st_sync_lost``, ``st_sf_mismatch`` and ``st_fifo_overflow`` (pulses),
+``st_fifo_level[10:0]`` and ``st_aligned``.
 
 Memory BIST bus
 ---------------
@@ -259,3 +260,31 @@ Macro order for ``bist_sel``: 0 ``u_fifo_mem``, 1 ``u_enc_mem0``, 2
 ``u_enc_mem1``, 3 ``u_ci_mem0``, 4 ``u_ci_mem1``, 5 ``u_fft_mem0``, 6
 ``u_fft_mem1``, 7 ``u_fft_mem2``. Units that own SRAMs pass the bus through to
 their wrappers and collars as ports named ``bist_*``.
+
+Shared memory ports
+-------------------
+
+Every SRAM is single-ported, and each unit that owns one settles the requests
+that meet on its port in the same cycle by a fixed priority. The waiting
+request is delayed, never lost, so the fixed read latencies at the unit
+boundaries hold.
+
+============================== ================================================ =====================================
+macros                         priority, first to last                          the waiting request
+============================== ================================================ =====================================
+``u_fifo_mem``                 FIFO write, prefetch read                        the read is issued in the next cycle
+                                                                                without a write
+``u_enc_mem0``, ``u_enc_mem1`` filling bank: ``sf_rd_en`` label read, coder.    the coder waits
+                               Finished bank: ``enc_rd_en`` read, coder
+                               writes of SDC and FAC labels to both banks
+``u_ci_mem0``, ``u_ci_mem1``   clear after reset, output read (``msc_rd_en``),  the label waits in an 8-entry queue
+                               label write of the frame being interleaved
+``u_fft_mem0`` to              load write, unload read, transform engine        no bank serves two roles in one
+``u_fft_mem2``                                                                  symbol period, so requests meet
+                                                                                only in the cycles after
+                                                                                ``sym_strobe``, before the engine
+                                                                                starts
+============================== ================================================ =====================================
+
+During a BIST run every owner is held in reset, so no functional request
+meets a BIST access. In test mode the wrappers hold every enable low.

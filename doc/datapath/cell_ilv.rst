@@ -72,7 +72,8 @@ after the last label of the new frame is written. Only then does the output
 frame change to the new one, so a read between the strobe and ``msc_ready``
 still returns the previous output frame. The write takes N_MUX cycles plus
 about 6% for skipped values, about 6,500 cycles in mode A at occupancy 5
-(6,800 in the unit test with output reads in a quarter of the cycles). The
+(6,800 in the unit test recorded with commit 69761d5, with output reads in a
+quarter of the cycles). The
 strobes must be at least 8,000 cycles apart. A strobe during a write starts the
 new frame in the same slot, and the unfinished frame is lost.
 

@@ -242,7 +242,8 @@ return the block counted by ``frame_start``, and the expected strobes come from
 ``MuxState`` in the model. It expects 11 strobes and fails on the unit that
 reloaded its strobe state at every symbol 0.
 
-The four runs and the table checks give 1,206 passed, 0 failed. The longest
+The four runs and the table checks gave 1,206 passed, 0 failed, in the run
+recorded with commit 962c28a. The longest
 builds are measured from the cycle before ``sym_strobe`` and include an
 ``msc_ready`` delay of 5,000 cycles (9,000 in the mode change
 run).
@@ -250,7 +251,8 @@ run).
 Size
 ----
 
-Synthesized alone with Yosys (``read_slang``, ``synth -flatten``, ``abc -D 9000``
+In a run recorded with commit 962c28a, synthesized alone with Yosys
+(``read_slang``, ``synth -flatten``, ``abc -D 9000``
 mapped to the SG13G2 slow library), the unit has 3,281 cells, of which 570 are
 flip-flops, and about 52,700 um2 of cell area before scan. OpenSTA at the slow
 corner, without wires, scan or buffering, gives a worst register-to-register

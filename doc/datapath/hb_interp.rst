@@ -101,7 +101,8 @@ dropped, so the output after a realign is that of a fresh start.
 Size
 ----
 
-Yosys with ABC mapping to the slow-corner SG13G2 library (8 ns target) gives
+Yosys with ABC mapping to the slow-corner SG13G2 library (8 ns target), in
+the run recorded with commit 1aebc61, gives
 3,384 cells with 546 flip-flops, of which 320 hold the delay line. The longest
 register-to-register path without wires is 7.7 ns, through the channel select
 and the 33-bit accumulator adder.

@@ -362,7 +362,7 @@ Size
 ----
 
 Flip-flops and cells after ``synth -flatten`` in Yosys (generic cells, before
-technology mapping), per unit alone:
+technology mapping), per unit alone, in the run recorded with commit cf0c63c:
 
 ============ ========== ===================================================
 unit         flip-flops cells
@@ -382,7 +382,8 @@ Verification
 
 Each ``tests/units/<unit>/run.sh`` builds its testbench with Icarus Verilog
 (``frame_tmr`` with Verilator, for speed), prints ``N passed, N failed`` and
-exits non-zero on a failure. The clock gates and muxes use the PDK cell models,
+exits non-zero on a failure. The check counts below are those recorded with
+commit cf0c63c (``in_fifo`` with commit 92c63ac). The clock gates and muxes use the PDK cell models,
 the SRAMs the PDK behavioural models with ``FUNCTIONAL`` defined.
 ``tests/units/pdk_models.vlt`` keeps Verilator lint on the PDK models quiet.
 

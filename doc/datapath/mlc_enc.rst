@@ -144,12 +144,13 @@ with a one-bit mask. When a level is complete its tail is coded and the level is
 interleaved from the scratch area into the labels: one read and one masked write
 per bit, four cycles a bit. Level 0 writes the whole label field of each cell
 (and bits 63 to 60, and the slots past N in the last word), so nothing of an
-older frame remains. A 64-QAM frame in mode A took 240,000 to 260,000 cycles in the
-unit test with ``PROT`` 1.
+older frame remains. A 64-QAM frame in mode A took 240,000 to 260,000 cycles
+in the run of the unit test with ``PROT`` 1 recorded with commit 69761d5.
 
 The largest load is mode A at occupancy 5 with 64-QAM and ``PROT`` 3 (28,788
 bits), together with the 16-QAM SDC block and the two FAC blocks that can fall
-between two strobes. The unit test codes this set in 289,755 cycles. At
+between two strobes. The unit test codes this set in 289,755 cycles (run recorded with commit
+a02965f). At
 ``BB_PERIOD`` 32 the shortest time between two multiplex-frame strobes in that
 mode is 573,600 cycles (multiplex frames 1 and 2, which lie in transmission
 frames 1 and 2), so the coder uses 50.5% of it and keeps a margin of 49.5%.

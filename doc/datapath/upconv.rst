@@ -13,12 +13,15 @@ The unit is built as two halves with their own clock and reset, so that its
 flip-flops can be shared between two scan groups. Both clocks are ``core_clk``
 in function.
 
-========================= =========================================================
-half                      contents
-========================= =========================================================
-I (``clk_i``, ``rst_i_n``) I scaling, combs, hold and integrators, I x cos product, mixer sum, rounding, saturation, ``dac_data`` register, arrival and quiet flags
-Q (``clk_q``, ``rst_q_n``) Q scaling, combs, hold and integrators, NCO, Q x sin product
-========================= =========================================================
+========================== =========================================================
+half                       contents
+========================== =========================================================
+I (``clk_i``, ``rst_i_n``) I scaling, combs, hold and integrators, I x cos product,
+                           mixer sum, rounding, saturation, ``dac_data`` register,
+                           arrival and quiet flags
+Q (``clk_q``, ``rst_q_n``) Q scaling, combs, hold and integrators, NCO, Q x sin
+                           product
+========================== =========================================================
 
 Ports
 -----
@@ -124,7 +127,8 @@ f = ``NCO_FREQ`` x 86.4 MHz / 2^32. A clear sets it to 0. From p:
 * (sin, cos) = (s1, c1), (c1, -s1), (-s1, -c1) or (-c1, s1) for q = 0 to 3.
 
 Values stay within +-32767. The spurious-free range of the sine and cosine pair is
-at least 92.9 dB (coherent and Kaiser-windowed FFTs of 2^20 points at seven
+at least 92.9 dB (``model/upconv.py``, recorded with commit 9ec2b14;
+coherent and Kaiser-windowed FFTs of 2^20 points at seven
 tuning words). The NCO has five pipeline stages, so sin and cos in cycle t
 belong to the phase of cycle t-5.
 
@@ -184,7 +188,7 @@ Size
 
 The estimates are from Yosys (``read_slang``, ``synth -flatten``, ABC mapping
 to the slow-corner SG13G2 library with an 8 ns target), without scan, buffering
-or clock tree.
+or clock tree, in the run recorded with commit 9ec2b14.
 
 ===== ========== =========
 N     flip-flops cells
