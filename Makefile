@@ -36,18 +36,32 @@ mutant-proofs:
 early: build/flow/place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb --out build/signoff/early
 
-# The whole check on the final layout, the shift peak's power and IR drop,
-# the test modes' power, then the project's own checks on the same database.
-# Every step runs, and the target fails if any did. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv, the figures that later runs are held to.
+# The whole check of both sign-off variants, func and shift, side by side
+# on one database and GDS; then the power and IR drop of capture and BIST,
+# the typical corner's power and IR drop of func and shift for the record,
+# and the project's own checks on the same database. Every step runs, and
+# the target fails if any did. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, the figures that later runs are held to.
+SIGNOFF_VARIANTS = func shift
+POWER_RUNS = capture:slow_1p08V_125C bist:slow_1p08V_125C func:typ_1p20V_25C shift:typ_1p20V_25C
+PROJECT_CHECKS = measure scan-sim xcheck-netlist bist-sim dac-timing
+
 signoff: final
-	@mkdir -p build/signoff; start=$$(date +%s); status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/func || status=1; \
-	$(SIGNOFF) run $(CONFIG) -D variant=shift --only power,ir --out build/signoff/shift || status=1; \
-	for variant in capture bist; do \
-	    $(SIGNOFF) run $(CONFIG) -D variant=$$variant --only power --out build/signoff/$$variant || status=1; \
+	@mkdir -p build/signoff; start=$$(date +%s); status=0; jobs=""; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	    $(SIGNOFF) run $(CONFIG) -D variant=$$variant $(SIGNOFF_FLAGS) --out build/signoff/$$variant \
+	        > build/signoff/$$variant.log 2>&1 & jobs="$$jobs $$!"; \
 	done; \
-	for check in measure scan-sim xcheck-netlist bist-sim dac-timing; do \
+	for run in $(POWER_RUNS); do \
+	    variant=$${run%%:*}; corner=$${run#*:}; out=$$variant; \
+	    case $$corner in typ*) out=$${variant}_typ ;; esac; \
+	    $(SIGNOFF) run $(CONFIG) -D variant=$$variant -D power_corner=$$corner --only power,ir \
+	        --out build/signoff/$$out > build/signoff/$$out.log 2>&1 || status=1; \
+	    tail -3 build/signoff/$$out.log; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for variant in $(SIGNOFF_VARIANTS); do tail -4 build/signoff/$$variant.log; done; \
+	for check in $(PROJECT_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check NETLIST=build/flow/final.odb || status=1; \
 	done; \

@@ -5,6 +5,8 @@ patience = 6
 
 [vars]
 variant = "func"
+# the specification's targets are at the slow corner; the typical one is kept for the record
+power_corner = "slow_1p08V_125C"
 
 [files]
 synth = "build/flow/synth.v"

@@ -1,4 +1,5 @@
 [power]
+corner = "$power_corner"
 workload = "+test=bist_peak"
 mode = "bist"
 from_ns = "bist_from_ns"

@@ -1,4 +1,5 @@
 [power]
+corner = "$power_corner"
 workload = "+test=capture"
 mode = "capture"
 from_ns = "capture_from_ns"

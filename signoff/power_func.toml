@@ -1,4 +1,5 @@
 [power]
+corner = "$power_corner"
 workload = "test=workload"
 mode = "func"
 from_ns = "power_from_ns"

@@ -1,4 +1,5 @@
 [power]
+corner = "$power_corner"
 workload = "test=shift"
 mode = "shift"
 from_ns = "shift_from_ns"
