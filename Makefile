@@ -72,7 +72,8 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/handoff
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff/handoff.mk

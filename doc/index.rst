@@ -13,6 +13,7 @@ carrier anywhere from 0.15 to 26.1 MHz.
    interface
    units
    integration
+   pinout
    floorplan
    scan
    verification

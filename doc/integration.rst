@@ -5,7 +5,35 @@ Barberry-EXC sits between the content server and a 16-bit DAC of a DRM
 transmitter. It needs the transmitter's 86.4 MHz clock, the frame pulses of
 its timing unit, the multiplex stream of the content server, and a host on
 SPI that sets the mode and carrier. Port timing, registers and protocols are
-given in :doc:`interface`.
+given in :doc:`interface`, and every pad with its bond-pad position in
+:doc:`pinout`.
+
+Unless a figure names another run, the figures of this chapter come from
+``make signoff`` in a clean checkout of commit 65b5f84, on the final
+database of that commit. That run ended in SIGNOFF OPEN, so the design is
+not signed off, and the figures will be renewed from the final run.
+
+Die and supplies
+----------------
+
+The die is 3250 x 3250 um with the kit's seal ring and a ring of 72
+``sg13g2_io`` pads, 46 signal pads and 26 supply pads. The bond pads are
+70 x 70 um on TopMetal2. The core runs from VDD and the pad ring from IOVDD.
+
+========= ======= ================ ==== ===== ==== ===== =====
+rail      nominal corners timed    west north east south total
+========= ======= ================ ==== ===== ==== ===== =====
+VDD       1.2 V   1.08 to 1.32 V   2    1     2    1     6
+VSS       0 V                      2    1     2    1     6
+IOVDD     3.3 V   3.0 to 3.6 V     1    1     3    2     7
+IOVSS     0 V                      1    1     3    2     7
+========= ======= ================ ==== ===== ==== ===== =====
+
+The twelve core supply pads feed a core ring and a grid on TopMetal1 and
+TopMetal2. Every one of them must be bonded, since the IR drop figures below
+assume all six pads of each rail. The east side carries three of the seven
+IOVDD and IOVSS pairs, beside the sixteen DAC outputs and ``dac_clk``, which
+switch 8 pF each in every core cycle.
 
 Clocks
 ------
@@ -15,20 +43,46 @@ which makes the baseband rate exactly 48 kHz in service. ``strm_clk`` (up to
 25 MHz), ``spi_sclk`` and ``jtag_tck`` (up to 10 MHz) are free-running or
 gated as the sources like, with no phase relation to ``core_clk``.
 ``spi_sclk`` may stop between SPI frames, and must be low while ``spi_cs_n``
-changes.
+changes. Every input is timed with a transition of 0.5 ns at the pin.
 
 DAC
 ---
 
 The DAC samples ``dac_data`` on the rising edge of ``dac_clk``, the forwarded
-core clock. At the chip pins the data changes between 0 and 4.05 ns after
-``dac_clk`` rises and is then stable for at least 7.52 ns before the next
-rising edge. The DAC's setup time and the board skew between ``dac_clk`` and
-the data lines must fit in 7.52 ns. Because the data may change as early as
-the clock edge itself, the DAC's hold time must be covered on the board, by
-routing ``dac_clk`` to the DAC no later than the data lines less that hold
-time. Each pin is specified into 8 pF. The data are two's complement, and the
-bus is 0 whenever the chip is not transmitting.
+core clock. The data are two's complement, and the bus is 0 whenever the
+chip is not transmitting. Each pin is specified into 8 pF, above the output
+pad's Liberty limit of 2.1 pF but inside its delay tables, as the
+specification explains.
+
+The specification guarantees that the data change at the chip pins between
+0 and 4.05 ns after ``dac_clk`` rises, so that they are stable for at least
+7.52 ns before the next rising edge. The DAC's setup time and the board skew
+between ``dac_clk`` and the data lines must fit in 7.52 ns. Because the data
+may change as early as the clock edge itself, the DAC's hold time must be
+covered on the board, by routing ``dac_clk`` to the DAC no later than the
+data lines less that hold time.
+
+The measured times at the pins are given below, from ``make dac-timing`` in
+the run of commit 65b5f84 (the DAC bus timing record of that run, with every
+pin listed). Times are counted from the rising edge of ``core_clk`` at its
+pin, with sign-off's 5% on-chip variation and extracted parasitics at each
+corner.
+
+=============================== ================== ==================
+figure at the pins, 8 pF (ns)   slow, 1.08 V 125 C fast, 1.32 V -40 C
+=============================== ================== ==================
+``dac_clk`` rises               4.760 to 5.283     2.021 to 2.249
+``dac_data`` changes            6.107 to 7.677     2.409 to 3.266
+change after ``dac_clk`` rises  0.824 to 2.917     0.160 to 1.245
+smallest setup margin           0.820              2.473
+smallest hold margin            0.803              0.120
+=============================== ================== ==================
+
+Over both corners the bus therefore changes between 0.160 and 2.917 ns after
+``dac_clk`` rises, inside the specified window. The margins are those of the
+7.52 ns and 0 ns budgets, and the fast corner's hold margin of 0.120 ns is
+the smallest. Board skew and the DAC's own times should be budgeted against
+the specified window, not against these margins.
 
 frame_sync
 ----------
@@ -37,20 +91,51 @@ frame_sync
 ``core_clk``. At the chip pins it may change from 2.0 ns after a rising edge
 of ``core_clk`` and must be stable from 5.787 ns (50% of the period) after it
 until 2.0 ns after the next rising edge, at both process corners. The 2.0 ns
-hold at the pins covers the core clock's insertion delay. A pulse of one core cycle marks a transmission frame
-(every 400 ms in service), and a pulse of two or more cycles marks a super
-frame (every third frame). Frame pulses may be omitted, and the chip then
-runs on from its own count.
+hold at the pins covers the core clock's insertion delay. A pulse of one
+core cycle marks a transmission frame (every 400 ms in service), and a pulse
+of two or more cycles marks a super frame (every third frame). Frame pulses
+may be omitted, and the chip then runs on from its own count.
 
 The first baseband sample of symbol 0 reaches the upconverter
 2 x 1280 x ``BB_PERIOD`` + C core cycles after the first high sample of the
-pulse, and the DAC pins a fixed number of cycles later (see
-:doc:`verification` for both figures). The delay is the same in every frame,
-which single-frequency networks need. It is 53.33 ms plus C core cycles in
-service. The DAC and the analogue chain add their own fixed delay.
+pulse, with C = ``BB_PERIOD`` + 3, and the DAC pins 9 cycles later (see
+:doc:`verification`). In service that is 4,609,812 core cycles (53.354 ms).
+The delay is the same in every frame, which single-frequency networks need.
+The DAC and the analogue chain add their own fixed delay.
+
+Stream, SPI and TAP timing
+--------------------------
+
+Delays are at the pins, against the clock at its own pin. An input may
+change at the latest by the maximum delay after its reference edge and must
+hold until the next such edge. An output is stable from the maximum delay
+before its capturing edge until that edge. The outputs are timed into 2 pF.
+
+=============================== ===================== ========= ========= ================================
+ports                           reference edge        min (ns)  max (ns)  at 25 and 10 MHz
+=============================== ===================== ========= ========= ================================
+``strm_valid``, ``strm_sof``,   rising ``strm_clk``   0         18.0      valid 22 ns before the next edge
+``strm_chan``, ``strm_data``
+``strm_ready``                  rising ``strm_clk``   0         18.0      valid 18 ns before the next edge
+``spi_mosi``, ``spi_cs_n``      falling ``spi_sclk``  0         40.0      valid 10 ns before the rising
+                                                                          edge that samples it
+``spi_miso``                    rising ``spi_sclk``   0         40.0      changes after the falling edge,
+                                                                          valid 40 ns before the rising
+                                                                          edge
+``jtag_tms``, ``jtag_tdi``      falling ``jtag_tck``  0         40.0      as ``spi_mosi``
+``jtag_tdo``                    rising ``jtag_tck``   0         40.0      as ``spi_miso``
+=============================== ===================== ========= ========= ================================
+
+These budgets are the ones that sign-off holds in mode func at the slow and
+fast corners, and all of them were met in the run of commit 65b5f84. ``irq``
+is a level that the host samples at its own pace, bounded to one core period
+from its register to the pin.
 
 Power-up and reset
 ------------------
+
+The reset table with each reset's minimum length is in :doc:`interface`. A
+board brings the chip up in this order:
 
 #. Hold ``rst_n`` and ``jtag_trst_n`` low and ``spi_cs_n`` high, with
    ``test_mode`` tied low on the board.
@@ -79,13 +164,85 @@ block per super frame and one MSC block per multiplex frame, each opened by
 channel ahead of its slot, so the server leads the air signal by one frame.
 Blocks must be sent in the order in which their slots begin. Where slots
 begin together, at the start of a super frame, the order is SDC, FAC, MSC. A
-block
-that is not complete when its slot begins is sent as zeros, and LATE_FRAME is
-set. The block lengths for each mode are listed in the encoder chapter.
+block that is not complete when its slot begins is sent as zeros, and
+LATE_FRAME is set. The block lengths for each mode are listed in the encoder
+chapter.
 
 A change of TX_MODE during transmission takes effect at the next super frame.
 The blocks already coded in the old mode are then sent as zeros, so the change
 costs the first multiplex frame and the SDC block of that super frame.
+
+Power
+-----
+
+Power was computed by sign-off at the typical corner only (1.2 V, 25 C), from
+the activity of a bench run on the final netlist without cell delays, so
+glitch power is left out. The SRAMs' share rests on their typical model, and
+every figure in this table is therefore an estimate. Static IR drop is over
+the six VDD and six VSS bond pads, without the pads' own current. The limit
+is 2% at 1.25 times each mode's peak, that is 1.6% at the peak itself.
+
+========= ================================== ======= ====== ====== ====== ============ ============
+mode      workload                           total   core   pads   SRAMs  IR drop VDD  IR drop VSS
+                                             (mW)    (mW)   (mW)   (mW)
+========= ================================== ======= ====== ====== ====== ============ ============
+func      mode B, 20 kHz, 64-QAM, NCO at     106.2   66.5   39.6   8.4    0.56%        0.41%
+          26.1 MHz, over one transform                                    (6.75 mV)    (4.88 mV)
+shift     random fill through all chains     45.8    27.4   18.5   1.8    0.22%        0.16%
+                                                                          (2.62 mV)    (1.93 mV)
+capture   two capture cycles                 104.2   88.7   15.5   1.4    0.71%        0.53%
+                                                                          (8.49 mV)    (6.41 mV)
+bist      March C- on ``u_ci_mem0``          105.4   96.6   8.9    43.4   0.76%        0.54%
+                                                                          (9.15 mV)    (6.48 mV)
+========= ================================== ======= ====== ====== ====== ============ ============
+
+Core is the total less the pads. func and shift come from ``make signoff``
+of commit 65b5f84. The power of capture and BIST comes from the same run,
+and their IR drop from ``signoff run signoff/barberry_exc.toml -D
+variant=capture --only power,ir`` (and ``variant=bist``) on the same
+database. The slow and fast corners were not run for power.
+
+Test mode and scan
+------------------
+
+Scan and capture use the stream and DAC pads under ``test_mode``, which has
+its own pad on the south side and is tied low on a transmitter board. The
+scan enable is ``strm_valid``. There are eight chains in four groups, listed
+with their lengths in :doc:`scan`.
+
+======= ====== ================================== ================================ ================
+chains  group  scan in                            scan out                         shift clock
+======= ====== ================================== ================================ ================
+0, 1    0      ``strm_data[0]``, ``strm_data[1]`` ``dac_data[0]``, ``dac_data[1]`` ``shift_clk0``
+2, 3    1      ``strm_data[2]``, ``strm_data[3]`` ``dac_data[2]``, ``dac_data[3]`` ``shift_clk1``
+4, 5    2      ``strm_data[4]``, ``strm_data[5]`` ``dac_data[4]``, ``dac_data[5]`` ``shift_clk2``
+6, 7    3      ``strm_data[6]``, ``strm_data[7]`` ``dac_data[6]``, ``dac_data[7]`` ``shift_clk3``
+======= ====== ================================== ================================ ================
+
+Test mode is entered from a reset in function. The scan simulation holds
+``rst_n`` low for 4 core cycles with ``core_clk`` running, releases it, then
+raises ``test_mode`` and ``strm_valid`` and lets ``core_clk`` run for 8
+cycles before the first shift, with ``jtag_trst_n`` low and ``spi_cs_n`` and
+``strm_rst_n`` high throughout. In test mode every reset synchronizer is
+bypassed and ``rst_n`` reaches the reset pins directly, so the tester holds
+it high through shift and capture and changes it only while the clocks are
+stopped. The SRAMs are disabled, and BIST cannot run.
+
+The tester runs ``core_clk`` at 86.4 MHz in shift mode. The group clock
+gates pass one core pulse in every four, group g in core cycles 4k+g, so
+each group shifts at 21.6 MHz (46.296 ns) and each group's shift edge comes
+one core period after the previous group's. A shift cycle is therefore four
+core cycles. The scan inputs of a chain may change up to 18.5 ns after its
+group's shift edge and must hold until the next one. Its scan output is
+stable from 18.5 ns before the next shift edge of the group until that edge.
+The scan simulation changes all eight scan inputs together on a falling edge
+of ``core_clk`` once in every four core cycles.
+
+For capture, ``strm_valid`` is taken low and every group is clocked on each
+core cycle. The other tester inputs are driven 4.63 ns (40% of the core
+period) after the rising edge of ``core_clk`` and the outputs are strobed at
+the end of the core period, except ``spi_miso``, which is strobed one core
+period later because the SPI output register captures on the falling edge.
 
 Memory BIST
 -----------
@@ -97,4 +254,92 @@ run with CHECK = 1 and a macro index must report a fail on that macro alone,
 which shows that its collar compares. During a run the data path is held in
 reset, ``strm_ready`` is low and ``dac_data`` is 0. After it, the stream must
 restart with a block opened by ``strm_sof``, and transmission resumes at the
-next super-frame pulse. The register settings are kept.
+next super-frame pulse. The register settings are kept. On the final netlist
+BUSY was read 267 core cycles after the request and DONE by 102,668 cycles
+(1.19 ms).
+
+Tests on the final netlist
+--------------------------
+
+``make signoff`` runs these tests on the netlist of the final database, besides
+sign-off's own gate-level runs of the bench. All passed in the run of commit
+65b5f84.
+
+================================= ========================================================== ===============
+test                              what it shows                                              result
+================================= ========================================================== ===============
+scan shift (``make scan-sim``)    a random pattern shifted through all eight chains on the   8 of 8 chains
+                                  staggered group clocks comes out of each ``dac_data[c]``
+                                  after exactly the chain's listed length (699 to 713
+                                  flops)
+BIST (``make bist-sim``)          a run started through the TAP reads DONE with every FAIL   2 of 2
+                                  bit 0, and with bit 5 of ``u_ci_mem0``'s read data held
+                                  low only that macro's FAIL bit is set
+four-state reset                  after ``rst_n`` no control output (``strm_ready``,         6 of 6 outputs
+(``make xcheck-netlist``)         ``spi_miso``, ``jtag_tdo``, ``irq``, ``dac_data``,
+                                  ``dac_clk``) is unknown, in Icarus from an unknown start
+capture (bench ``test=capture``)  a random scan load, two capture cycles, then function      pass
+                                  from ``rst_n`` with the reset values read back, run by
+                                  sign-off as the power workload of mode capture
+================================= ========================================================== ===============
+
+The capture test checks the ``spi_miso`` strobe one period after the last
+capture pulse. On the RTL that strobe cannot fail, since the test-mode
+outputs are low there, so the final netlist is where it counts.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+database (``DATABASE``), its GDS (``GDS``) and sign-off's extraction
+(``SPEF_DIR``), and fails if any view is missing or empty or if a timing
+model does not read back.
+
+====================================== ================================================= ===========================================
+file                                   contents                                          for
+====================================== ================================================= ===========================================
+``barberry_exc.gds``                   the layout with seal ring and fill, as sign-off   mask making
+                                       read it
+``barberry_exc.lef``                   die outline, the 72 bond pads as pins of 50 ports package and bonding design, placement of
+                                       on TopMetal2, every other layer obstructed        the die in a larger assembly
+``barberry_exc_<corner>.lib``          timing model in mode func at the slow, typical    board and system timing
+                                       and fast corners, from extracted parasitics
+``barberry_exc.v``                     netlist without supply pins, fill, pad fillers    gate-level simulation, timing
+                                       and bond pads
+``barberry_exc_pg.v``                  netlist with supply pins and every instance       LVS, power-aware simulation
+``barberry_exc_<corner>.spef``         sign-off's extraction at each corner              timing and power of the netlist
+``barberry_exc_<mode>.sdc``            constraints of func, shift, capture and bist as   timing of the netlist in each mode
+                                       sign-off read them, written out flat
+``barberry_exc_pinout.rst``            the pinout table                                  bonding diagram and board
+====================================== ================================================= ===========================================
+
+Each timing model is written in a session of its own, so that no corner's
+clock latency enters another. The arcs are counted from each clock at its
+pin, over loads of 1 to 15 pF, and carry one value for each transition
+without sign-off's on-chip variation. The early side of the DAC window must
+therefore be taken from the table in the DAC section, not from the model.
+``func.sdc`` sets an input transition and no driving cell, so no port driver
+is counted into the arcs. ``dac_clk`` is modelled as an output launched by
+the rising edge of ``core_clk``, like the bus, because a generated clock on
+an output port leaves the model's arc related to that port itself, which
+readers drop.
+
+``make handoff`` also times the logic netlist with the slow corner's SPEF
+and the func SDC in OpenSTA, where every net of the SPEF must be found. On
+the database of commit 65b5f84 that gave +0.042 ns of setup and +0.222 ns of
+hold slack, equal to sign-off's figures for func at the slow corner. It then
+reads each model back with the chip alone on a board, 8 pF on the DAC pins
+and propagated clocks. It reported these arcs (ns), and the fast model's
+clock to output lies below the slow model's on every DAC pin:
+
+============================================ ============== ============== ==============
+arc                                          slow           typical        fast
+============================================ ============== ============== ==============
+``core_clk`` to ``dac_data``, 16 pins        6.478 to 7.277 3.832 to 4.495 2.568 to 3.089
+``core_clk`` to ``dac_clk``, rising          5.024          3.062          2.137
+``strm_data`` setup to ``strm_clk``, worst   4.274          2.796          1.966
+``strm_data`` hold to ``strm_clk``, worst    -1.180         -0.678         -0.413
+============================================ ============== ============== ==============
+
+The pinout page is written by ``make pinout`` from the routed database and
+is regenerated with each final run.

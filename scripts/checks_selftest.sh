@@ -84,6 +84,12 @@ expect dac_unbalanced fail '^FAIL margins unequal: setup 2\.[0-9]+ ns at the slo
   env MEASURE_TOP=dac_unbalanced DAC_SDC=tests/cases/dac_late_clock.sdc DAC_BUILD="$log/dac_unbalanced" \
   bash scripts/dac_timing/run.sh tests/cases/dac_unbalanced.v
 
+# hand-off views, without parasitics and with none written
+expect handoff_no_spef fail 'no parasitics' \
+  bash scripts/handoff/run.sh tests/cases/hold_heavy.v tests/cases/hold_heavy.v "$log/none" "$log/handoff"
+expect handoff_views_missing fail 'barberry_exc.gds: missing' \
+  python3 scripts/handoff/check_views.py "$log/handoff_empty"
+
 # placed timing, with the dac window counted from an ideal pad input
 expect placement_timing_dac fail '^placement_setup_wns_ns -1\.999 .*FAIL' \
   python3 scripts/placement_timing/check.py tests/cases/placement_timing_dac.log
