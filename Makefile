@@ -44,12 +44,13 @@ early: build/flow/place.odb
 # runs/signoff.csv, the figures that later runs are held to.
 SIGNOFF_VARIANTS = func shift
 POWER_RUNS = capture:slow_1p08V_125C bist:slow_1p08V_125C func:typ_1p20V_25C shift:typ_1p20V_25C
-PROJECT_CHECKS = measure scan-sim xcheck-netlist bist-sim dac-timing
+PROJECT_CHECKS = measure scan-sim xcheck-netlist bist-sim dac-timing fill-timing
+SIGNOFF_CORES ?= 7
 
 signoff: final
 	@mkdir -p build/signoff; start=$$(date +%s); status=0; jobs=""; \
 	for variant in $(SIGNOFF_VARIANTS); do \
-	    $(SIGNOFF) run $(CONFIG) -D variant=$$variant $(SIGNOFF_FLAGS) --out build/signoff/$$variant \
+	    $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=$$variant $(SIGNOFF_FLAGS) --out build/signoff/$$variant \
 	        > build/signoff/$$variant.log 2>&1 & jobs="$$jobs $$!"; \
 	done; \
 	for run in $(POWER_RUNS); do \
@@ -77,3 +78,4 @@ clean:
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff/handoff.mk
+include scripts/fill_timing/fill_timing.mk

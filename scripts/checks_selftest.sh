@@ -90,6 +90,10 @@ expect handoff_no_spef fail 'no parasitics' \
 expect handoff_views_missing fail 'barberry_exc.gds: missing' \
   python3 scripts/handoff/check_views.py "$log/handoff_empty"
 
+# timing with the fill, on a SPEF folder that holds nothing
+expect fill_timing_no_spef fail '^fill-timing: no slow SPEF in ' \
+  env FILL_BUILD="$log/fill_timing" bash scripts/fill_timing/run.sh build/flow/final.odb build/flow/final.gds "$log/missing_spef"
+
 # placed timing, with the dac window counted from an ideal pad input
 expect placement_timing_dac fail '^placement_setup_wns_ns -1\.999 .*FAIL' \
   python3 scripts/placement_timing/check.py tests/cases/placement_timing_dac.log
