@@ -103,7 +103,10 @@
       "+test=jtag",
       "+test=bist",
       "+test=sync",
-      "+test=shift"
+      "+test=shift",
+      "+test=shift_groups",
+      "+test=config_b5 +windows=1",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

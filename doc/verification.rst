@@ -11,9 +11,16 @@ test against its own model under ``tests/units/``.
 Bench runs
 ----------
 
-Every run is a plusargs entry of the bench, named ``test=NAME``. All runs
-together must finish within 40 s in Verilator. ``BB_PERIOD`` 32 is used
-wherever whole frames are needed.
+Every run is a plusargs entry of the bench, named ``test=NAME``. The runs'
+own times must add up to less than 40 s in Verilator. The sign-off tool
+counts them that way too, although it starts the runs side by side.
+``BB_PERIOD`` 32 is used wherever whole frames are needed.
+
+The twelve runs below take 15.8 million core cycles. The eleven runs other
+than ``capture`` (6,858 cycles, 0.04 s) took 34.1 to 36.0 s in all with
+``tests/run_bench.sh`` at load averages of 6 to 10 on the 15-core build
+machine, and up to 43.6 s when it was busier. ``make bench`` at commit
+38f0fd6 with ``capture`` added counted 34.6 s for all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -35,19 +42,28 @@ wherever whole frames are needed.
      - ``rst_n``, ``strm_rst_n`` and ``jtag_trst_n`` alone and together at their minimum lengths, from a random state and in mid-traffic, ``strm_rst_n`` at each of the 16 crossing-FIFO pointer values and in each cycle of a crossing, and an access in the first cycle after each reset. Reset released before each of the three frames: the frame pulses are ignored until the super-frame pulse, then the DAC against the model. The ports are judged from the first ``core_clk`` edge after ``rst_n`` falls, because a simulation from a random start applies an asynchronous clear only at a clock edge.
      - ``resets.hex``
    * - spi
-     - Every register's reset value, write and read back at 10 MHz (``BB_PERIOD`` at each test value from 1024 down to 32), back-to-back reads at the slowest phase of ``core_clk``, a write in the first frame after ``rst_n``, frames cut short, unknown addresses, STATUS_CLR against a set of the same bit, ``irq``.
+     - Every register's reset value, write and read back at 10 MHz (``BB_PERIOD`` at each test value from 1024 down to 32), back-to-back reads at the slowest phase of ``core_clk``, a write in the first frame after ``rst_n``, frames cut short, unknown addresses, STATUS_CLR against a set of the same bit, ``irq``. Mode B at occupancy 5 and the reserved ``BB_PERIOD`` 5, where the load of symbol 2 waits for the interleaver's first frame and is cut by the next strobe: ``UNDERRUN`` reads exactly 1,280.
      - none
    * - jtag
      - The TAP state machine, IR capture, IDCODE, BYPASS and unknown codes, ``jtag_trst_n`` and five cycles of ``jtag_tms`` high. IR and DR scans that rest in Pause and return through Exit2, and Capture followed by Update with no shift.
      - none
    * - bist
-     - A BIST run started in mid-transform, DONE and FAIL, CHECK on each macro, a request while busy, then normal frames from a clean start against the model.
+     - A BIST run with CHECK on macro 0 started in mid-transform, with register accesses, a frame pulse and a CHECK request on macro 2 while it is busy. It must end with DONE and the FAIL bit of macro 0 alone, and ALIGNED must still be 0. Then one run with CHECK on each other macro, each ending with DONE and that macro's FAIL bit alone, normal frames from a clean start against the model, and ``rst_n`` in a run.
      - ``resets.hex``
    * - sync
      - ``BB_PERIOD`` 32, mode B, 10 kHz. A super-frame pulse on time where a frame pulse is due, a frame pulse one cycle late and one one cycle early, then a missing pulse. SYNC_LOST, SF_MISMATCH and ALIGNED after each, and the DAC against the model through each realignment. Pulses on time of either kind are covered by stress and frames.
      - ``sync.hex``
    * - shift
      - ``test_mode`` 1, random fill shifted through all eight chains, the four groups one core period apart. Gives the activity for the shift power peak.
+     - none
+   * - shift_groups
+     - Ones shifted for 2,920 core cycles, longer than the longest chain. Where the scan outputs follow them (a netlist with stitched chains), each of ``dac_data[7:0]`` must change in one phase of the stagger alone, two outputs to a phase, and the run ends there, because shift has replaced the state of every register. Where they stay low (RTL and the synthesized netlist), two checks of the state that shift leaves in a group follow. The frame timer (group 0) is aligned at ``BB_PERIOD`` 4 and shifted for 4,000 cycles with ``rst_n`` high. It counts one group 0 pulse in four core cycles, so the next ``frame_sync`` pulse, due three quarters of the shift length late, must find it ALIGNED with no SYNC_LOST. Then the encoder's FAC buffers are filled with ``TX_EN`` low, so that the input FIFO keeps every word, and 96 bytes that change channel at every byte (each pair of channels in both orders) must each close a word at 25 MHz with ``strm_ready`` high throughout. With the FIFO filled to its 1024 words, shift clocks the stream interface by group 1 pulses in place of ``strm_clk``, and ``strm_ready`` must fall in shift cycle 41.
+     - none
+   * - config_b5
+     - The one configuration at ``BB_PERIOD`` 64, where the CIC keeps more low bits than at 32, from ``rst_n`` with the channels interleaved byte by byte (see the table below). The DAC against the model over its first window.
+     - ``config_b5.hex``
+   * - capture
+     - A random scan load in test mode, two capture cycles with every group clocked, then function from ``rst_n`` with the reset values read back. ``spi_miso`` is strobed at the end of the core period after the last capture pulse, as the multicycle path of mode capture allows, and neither it nor the scan outputs of its group (``dac_data[5:4]``) may change before that strobe. At RTL both are low in test mode, so the strobe is checked on the netlists, where gate-level simulation runs it from four starts. The power workload of mode capture.
      - none
 
 Figures are throughput as one minus the cycles covered by underruns over the
@@ -57,8 +73,9 @@ Extra bench
 -----------
 
 A second set of runs of the same testbench is given to the sign-off tool as an
-extra bench. It counts for coverage and mutants and is run by
-``tests/run_bench.sh extra``.
+extra bench. It counts for coverage and mutants, but not at a release, and is
+run by ``tests/run_bench.sh extra``. Gate-level simulation runs only the main
+bench.
 
 .. list-table::
    :header-rows: 1
@@ -77,39 +94,16 @@ extra bench. It counts for coverage and mutants and is run by
        high up to the last byte of the first MSC block, because each byte
        closes its word and the input FIFO cannot fill.
      - ``config_a0`` to ``config_b5``
-   * - bist_macros
-     - A BIST run with CHECK on each of the eight macros in turn, each reading
-       DONE with the FAIL bit of that macro alone.
-     - none
-   * - capture
-     - A random scan load in test mode, two capture cycles with every group
-       clocked, then function from ``rst_n`` with the reset values read back.
-       ``spi_miso`` is strobed at the end of the core period after the last
-       capture pulse, as the multicycle path of mode capture allows, and
-       neither it nor the scan outputs of its group (``dac_data[5:4]``) may
-       change before that strobe. The power workload of mode capture.
-     - none
    * - bist_peak
      - A BIST run, with the power window over the March test of
        ``u_ci_mem0`` and BUSY alone in BIST_STATUS. The power workload of mode
        bist.
      - none
-   * - underruns
-     - ``UNDERRUN`` at the reserved ``BB_PERIOD`` values 5 and 4, the only
-       settings at which a correct design misses samples: a symbol load cut
-       by its strobe reads exactly 1,280, and at 4 the count passes 65,536
-       without falling, sets UNDERRUN_SEEN and clears on a write.
-     - none
-   * - shift_timer
-     - 4,000 shift cycles with ``rst_n`` high while the frame timer is
-       aligned at ``BB_PERIOD`` 4. The timer counts one group 0 pulse in four
-       core cycles, so the next ``frame_sync`` pulse, due three quarters of
-       the shift length late, must find it still ALIGNED with no SYNC_LOST.
-     - none
-   * - shift_stream
-     - With the encoder's FAC buffers and the input FIFO full, shift mode
-       clocks the stream interface by group 1 pulses in place of
-       ``strm_clk``, and ``strm_ready`` must fall in shift cycle 41.
+   * - underrun_wrap
+     - ``UNDERRUN`` at the reserved ``BB_PERIOD`` 4, one missed sample in
+       four cycles in mode A. The count passes 65,536 without falling, sets
+       UNDERRUN_SEEN and clears on a write. ``BB_PERIOD`` 4 and 5 are the
+       only settings at which a correct design misses samples.
      - none
 
 The twelve configurations are chosen together so that the encoder's tables are
@@ -122,21 +116,6 @@ configuration each, so that the register port's mapping is checked against
 the model. The number of symbols checked reaches every phase of the gain
 references that these modes and occupancies use. One configuration runs at
 ``BB_PERIOD`` 64, where the CIC keeps more low bits than at 32.
-
-Mutants
--------
-
-Two of the mutants that the sign-off tool draws cannot be caught at the
-chip's ports. With bit 5 of the encoder's last-cell constant forced to 1,
-old label bits stay above the last cell and in bits 63 to 60 of the last
-label word. The unit interface requires those bits to be zero, and no unit
-reads them, so the encoder's unit test catches the mutant and the chip bench
-cannot. With ``write_start`` forced to 0 in the cell interleaver's
-``b_valid`` update, nothing changes, because ``a_valid`` and ``b_valid[0]``
-are 0 whenever ``write_start`` is asserted. ``make mutant-proofs`` proves
-that invariant for the unit by PDR, with the frame builder's strobe
-handshake (no new strobe until ``msc_ready``) as the only assumption on its
-inputs, and shows that two mutations which break it are rejected.
 
 .. list-table::
    :header-rows: 1
@@ -247,10 +226,47 @@ inputs, and shows that two mutations which break it are rejected.
      - 64
      - 2
 
-The pulse that starts a configuration comes 12 cycles per bit of its MSC, SDC
-and two FAC blocks, plus 10,000 cycles, after the last byte of the first MSC
-block, because the encoder takes about 10 cycles a bit. Where the symbols
-checked run into the next frame, its frame pulse is sent on time.
+Where the symbols checked run into the next frame, its frame pulse is sent on
+time.
+
+Mutants
+-------
+
+The sign-off tool draws 30 mutants over all modules and 20 more in control
+logic. At a release it counts only what the main bench catches, so the main
+bench alone must reach 85% and 70%. The figures below come from
+``signoff run signoff/barberry_exc.toml --only lock,design,bench,coverage,mutants``,
+which reports the main bench alone beside the count with the extra bench.
+
+============== ====== ============================= =================
+mutants        bar    main bench alone              with extra bench
+============== ====== ============================= =================
+all modules    85%    29 of 30 (96.7%)              29 of 30
+control logic  70%    19 of 20 (95%)                19 of 20
+============== ====== ============================= =================
+
+No release run was made, since a release runs every check.
+
+Some mutants are caught by one run alone. A wrong bit in the clear value of
+a CIC integrator changes the output only where the integrators carry bits
+below the alignment of ``BB_PERIOD`` 32, so only ``config_b5`` sees it. The
+cut load in ``spi`` is the one main run in which ``UNDERRUN`` must count.
+``bist`` sets every FAIL bit, each of which reaches the TAP through its
+synchronizer. ``shift_groups`` sees the group clock gates in shift, and the
+rate at which the stream interface closes words when the channel changes.
+
+Two of the mutants that the sign-off tool draws cannot be caught at the
+chip's ports. With bit 5 of the encoder's last-cell constant forced to 1,
+old label bits stay above the last cell and in bits 63 to 60 of the last
+label word. The unit interface requires those bits to be zero, and no unit
+reads them, so the encoder's unit test catches the mutant
+(``tests/units/mlc_enc`` fails in its mode-change case, step 13) and the chip
+bench cannot. With ``write_start`` forced to 0 in the cell interleaver's
+``b_valid`` update, nothing changes, because ``a_valid`` and ``b_valid[0]``
+are 0 whenever ``write_start`` is asserted. ``make mutant-proofs`` proves
+that invariant for the unit by PDR, with the frame builder's strobe
+handshake (no new strobe until ``msc_ready``) as the only assumption on its
+inputs, and shows that two mutations which break it are rejected.
 
 Stimulus
 --------
@@ -259,10 +275,10 @@ Registers are written over SPI at 10 MHz after ``rst_n``, in this order:
 TX_MODE, BB_PERIOD, NCO_FREQ, then CTRL with TX_EN at 1. The vector file
 gives the values.
 
-The runs with the longest DAC comparisons (workload, stress, frames, sync
-and the configs runs of the extra bench) clock the stream at 21.6 MHz (46.296 ns), a quarter of the
-core clock, with its edges on the falling edges of ``core_clk``. This keeps
-the stream clock on the core clock's time grid, so Verilator schedules no
+The runs with the longest DAC comparisons (workload, stress, frames, sync,
+config_b5 and the configs runs of the extra bench) clock the stream at
+21.6 MHz (46.296 ns), a quarter of the core clock, with its edges on the
+falling edges of ``core_clk``. This keeps the stream clock on the core clock's time grid, so Verilator schedules no
 extra time steps, which shortens these runs. Every other run clocks the
 stream at 25 MHz (40 ns), the specification's maximum and the period that
 ``design.json`` gives, starting off the core grid and drifting against it.
@@ -270,10 +286,11 @@ The crossing is then exercised at its fastest rate and in every phase
 relation, with traffic in resets and bist.
 
 Blocks are sent in the order in which their slots begin, SDC, FAC, MSC where
-slots coincide, as fast as ``strm_ready`` allows, and the first pulse comes
-at least 300,000 core cycles after the last byte of the first MSC block,
-because the encoder needs up to 290,000 cycles to code the largest
-multiplex frame. Byte j of block n of channel c (n counts the blocks of
+slots coincide, as fast as ``strm_ready`` allows. The first pulse of a case
+comes 12 cycles per bit of its MSC, SDC and two FAC blocks, plus 10,000
+cycles, after the last byte of the first MSC block, because the encoder takes
+about 10 cycles a bit (127,588 cycles for ``resets.hex``, 251,920 for
+``stress.hex``). Byte j of block n of channel c (n counts the blocks of
 that channel from 0) is the j-th byte of this generator, bits MSB first:
 
 .. code-block:: text

@@ -146,13 +146,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the bit for the falling-edge SPI shift register at the head of chain 3, so that it takes the bit of the previous shift cycle"
 
-# second bench: every configuration the tables hold, BIST CHECK on each macro,
-# the power workloads of capture and bist, and UNDERRUN from cut loads
+# second bench: every configuration the tables hold, the power workload of
+# bist, and UNDERRUN past 16 bits
 
 [[extra_bench]]
 top = "barberry_tb"
 files = ["tb/barberry_tb.sv", "tb/dac_monitor.sv", "tb/jtag_driver.sv", "tb/spi_master.sv", "tb/strm_source.sv"]
-plusargs = ["+test=configs_0", "+test=configs_1", "+test=configs_2", "+test=configs_3", "+test=bist_macros", "+test=capture", "+test=bist_peak", "+test=underruns", "+test=shift_timer", "+test=shift_stream"]
+plusargs = ["+test=configs_0", "+test=configs_1", "+test=configs_2", "+test=configs_3", "+test=bist_peak", "+test=underrun_wrap"]
 
 # unreachable table entries
 [[coverage.exclude]]

@@ -29,10 +29,10 @@ fi
   > "$build/verilator.log" 2>&1 || { tail -40 "$build/verilator.log"; exit 1; }
 
 tests=("$@")
-[[ ${#tests[@]} -gt 0 ]] || tests=(workload stress frames resets spi jtag bist sync shift)
-[[ "${tests[*]}" != extra ]] || tests=(configs_0 configs_1 configs_2 configs_3 bist_macros capture bist_peak underruns shift_timer shift_stream)
+[[ ${#tests[@]} -gt 0 ]] || tests=(workload stress frames resets spi jtag bist sync shift shift_groups config_b5 capture)
+[[ "${tests[*]}" != extra ]] || tests=(configs_0 configs_1 configs_2 configs_3 bist_peak underrun_wrap)
 
-declare -A extra=([resets]="+verilator+rand+reset+2 +verilator+seed+11")
+declare -A extra=([resets]="+verilator+rand+reset+2 +verilator+seed+11" [config_b5]="+windows=1")
 status=0
 total_start=$(date +%s.%N)
 for test in "${tests[@]}"; do
