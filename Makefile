@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/barberry_exc.toml
 
-.PHONY: all lint check units vectors bench mutants mutant-proofs early signoff ci clean
+.PHONY: all lint check units vectors bench mutants mutant-proofs early signoff record ci clean
 
 all: grt
 
@@ -40,8 +40,8 @@ early: build/flow/place.odb
 # on one database and GDS; then the power and IR drop of capture and BIST,
 # the typical corner's power and IR drop of func and shift for the record,
 # and the project's own checks on the same database. Every step runs, and
-# the target fails if any did. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, the figures that later runs are held to.
+# the target fails if any did. SIGNOFF_FLAGS=--release applies the release
+# bars, which compare the figures with runs/signoff.csv.
 SIGNOFF_VARIANTS = func shift
 POWER_RUNS = capture:slow_1p08V_125C bist:slow_1p08V_125C func:typ_1p20V_25C shift:typ_1p20V_25C
 PROJECT_CHECKS = measure scan-sim xcheck-netlist bist-sim dac-timing fill-timing
@@ -68,6 +68,16 @@ signoff: final
 	done; \
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, exit $$status"; \
 	exit $$status
+
+# runs/signoff.csv from the checks that give the recorded figures, one
+# variant after the other, since both write the same file
+RECORD_CHECKS = lock,design,bench,size,placement,routing,power,ir,corners,parasitics,slack,sdc,constrained,exceptions,goals,record
+
+record: final
+	@status=0; for variant in $(SIGNOFF_VARIANTS); do \
+	    $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=$$variant --record --only $(RECORD_CHECKS) \
+	        --out build/signoff/record_$$variant || status=1; \
+	done; exit $$status
 
 ci:
 	bash .ci/run
