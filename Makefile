@@ -36,22 +36,25 @@ mutant-proofs:
 early: build/flow/place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb --out build/signoff/early
 
-# The whole check of both sign-off variants, func and shift, side by side
-# on one database and GDS; then the power and IR drop of capture and BIST,
-# the typical corner's power and IR drop of func and shift for the record,
-# and the project's own checks on the same database. Every step runs, and
-# the target fails if any did. SIGNOFF_FLAGS=--release applies the release
-# bars, which compare the figures with runs/signoff.csv.
+# The whole check of both sign-off variants, func and shift, on one
+# database and GDS; then the power and IR drop of capture and BIST, the
+# typical corner's power and IR drop of func and shift for the record, and
+# the project's own checks on the same database. Every step runs, and the
+# target fails if any did. SIGNOFF_FLAGS=--release applies the release bars,
+# which compare the figures with runs/signoff.csv. The variants run one after
+# the other: each holds about 17 GB, and two side by side with a power run
+# beside them were stopped by the out-of-memory killer on a 48 GB machine.
 SIGNOFF_VARIANTS = func shift
 POWER_RUNS = capture:slow_1p08V_125C bist:slow_1p08V_125C func:typ_1p20V_25C shift:typ_1p20V_25C
 PROJECT_CHECKS = measure scan-sim xcheck-netlist bist-sim dac-timing fill-timing
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 14
 
 signoff: final
-	@mkdir -p build/signoff; start=$$(date +%s); status=0; jobs=""; \
+	@mkdir -p build/signoff; start=$$(date +%s); status=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	    $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=$$variant $(SIGNOFF_FLAGS) --out build/signoff/$$variant \
-	        > build/signoff/$$variant.log 2>&1 & jobs="$$jobs $$!"; \
+	        > build/signoff/$$variant.log 2>&1 || status=1; \
+	    tail -2 build/signoff/$$variant.log; \
 	done; \
 	for run in $(POWER_RUNS); do \
 	    variant=$${run%%:*}; corner=$${run#*:}; out=$$variant; \
@@ -60,8 +63,6 @@ signoff: final
 	        --out build/signoff/$$out > build/signoff/$$out.log 2>&1 || status=1; \
 	    tail -3 build/signoff/$$out.log; \
 	done; \
-	for job in $$jobs; do wait $$job || status=1; done; \
-	for variant in $(SIGNOFF_VARIANTS); do tail -4 build/signoff/$$variant.log; done; \
 	for check in $(PROJECT_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check NETLIST=build/flow/final.odb || status=1; \

@@ -231,12 +231,12 @@ Corrections after the first full pass
    * - C1
      - B3 restated. In the whole run of commit 65b5f84 the bus changes 0.160 to 1.245 ns after ``dac_clk`` at the fast corner and 0.824 to 2.917 ns at the slow one. Pad and tree delays at the fast corner are about half of those at the slow one, so no lead of ``dac_clk`` centres both, and the hold margin at the fast corner is 0.12 ns against 0.82 ns of setup at the slow one
      - medium
-     - the aim is equal margins at the pins. A designed delay in the DAC data path brings the slow corner's setup margin and the fast corner's hold margin to about the same value, entered in the DAC timing table of the specification
+     - the aim is equal margins at the pins. An ``sg13g2_dlygate4sd2_1`` between each DAC register and its pad driver brings the slow corner's setup margin and the fast corner's hold margin to 0.434 and 0.292 ns in the whole run of commit 23f9a7e, and ``make dac-timing`` fails when the smaller is under half of the larger
      - ``make dac-timing`` at both corners, sign-off ``slack`` of ``dac_data`` in ``func``
    * - C2
      - L5 restated. Its failing case was IR drop in BIST, not total power. In the runs of commit 65b5f84 (typical corner) capture and BIST draw 88.7 and 96.6 mW on the core rail against 66.5 mW in func
      - medium
-     - the requirement is the static IR limit at 1.25 times each mode's own peak, which capture (0.71%) and BIST (0.76%) meet against 1.6% in those runs, even where their core-rail power is above the functional peak. No design change. Power and IR of every variant move to the slow corner
+     - the requirement is the static IR limit at 1.25 times each mode's own peak, which capture (0.71%) and BIST (0.76%) meet against 1.6% in those runs, even where their core-rail power is above the functional peak. No design change. Power and IR of every variant move to the slow corner, where capture drops 0.75% and BIST 0.73% in the whole run of commit 23f9a7e
      - power and IR runs of variants ``capture`` and ``bist`` (``signoff run -D variant=NAME --only power,ir``) on the final database
    * - C3
      - routing layer of the ports. The sign-off routing limit of Metal5 counted the 46 signal bond pads, which the kit puts on TopMetal2, so no chip with a pad ring could meet it (``routing`` open in the whole run of commit 65b5f84)

@@ -9,9 +9,8 @@ given in :doc:`interface`, and every pad with its bond-pad position in
 :doc:`pinout`.
 
 Unless a figure names another run, the figures of this chapter come from
-``make signoff`` in a clean checkout of commit 65b5f84, on the final
-database of that commit. That run ended in SIGNOFF OPEN, so the design is
-not signed off, and the figures will be renewed from the final run.
+``make signoff SIGNOFF_FLAGS=--release`` in a checkout of commit 23f9a7e, on
+the final database that the flow of that commit builds (``runs/fourth-pass.rst``).
 
 Die and supplies
 ----------------
@@ -63,24 +62,25 @@ covered on the board, by routing ``dac_clk`` to the DAC no later than the
 data lines less that hold time.
 
 The measured times at the pins are given below, from ``make dac-timing`` in
-the run of commit 65b5f84 (the DAC bus timing record of that run, with every
-pin listed). Times are counted from the rising edge of ``core_clk`` at its
-pin, with sign-off's 5% on-chip variation and extracted parasitics at each
-corner.
+that run (``runs/dac-timing.rst`` lists every pin). Times are counted from
+the rising edge of ``core_clk`` at its pin, with sign-off's 5% on-chip
+variation and extracted parasitics at each corner. A delay cell between each
+DAC register and its pad driver sets the slow corner's setup margin and the
+fast corner's hold margin to about the same value.
 
 =============================== ================== ==================
 figure at the pins, 8 pF (ns)   slow, 1.08 V 125 C fast, 1.32 V -40 C
 =============================== ================== ==================
-``dac_clk`` rises               4.760 to 5.283     2.021 to 2.249
-``dac_data`` changes            6.107 to 7.677     2.409 to 3.266
-change after ``dac_clk`` rises  0.824 to 2.917     0.160 to 1.245
-smallest setup margin           0.820              2.473
-smallest hold margin            0.803              0.120
+``dac_clk`` rises               4.753 to 5.275     2.020 to 2.247
+``dac_data`` changes            6.519 to 8.056     2.579 to 3.417
+change after ``dac_clk`` rises  1.244 to 3.303     0.332 to 1.397
+smallest setup margin           0.434              2.321
+smallest hold margin            1.223              0.292
 =============================== ================== ==================
 
-Over both corners the bus therefore changes between 0.160 and 2.917 ns after
+Over both corners the bus therefore changes between 0.332 and 3.303 ns after
 ``dac_clk`` rises, inside the specified window. The margins are those of the
-7.52 ns and 0 ns budgets, and the fast corner's hold margin of 0.120 ns is
+7.52 ns and 0 ns budgets, and the fast corner's hold margin of 0.292 ns is
 the smallest. Board skew and the DAC's own times should be budgeted against
 the specified window, not against these margins.
 
@@ -127,7 +127,7 @@ ports                           reference edge        min (ns)  max (ns)  at 25 
 =============================== ===================== ========= ========= ================================
 
 These budgets are the ones that sign-off holds in mode func at the slow and
-fast corners, and all of them were met in the run of commit 65b5f84. ``irq``
+fast corners, and all of them were met in that run. ``irq``
 is a level that the host samples at its own pace, bounded to one core period
 from its register to the pin.
 
@@ -175,32 +175,31 @@ costs the first multiplex frame and the SDC block of that super frame.
 Power
 -----
 
-Power was computed by sign-off at the typical corner only (1.2 V, 25 C), from
-the activity of a bench run on the final netlist without cell delays, so
-glitch power is left out. The SRAMs' share rests on their typical model, and
-every figure in this table is therefore an estimate. Static IR drop is over
-the six VDD and six VSS bond pads, without the pads' own current. The limit
-is 2% at 1.25 times each mode's peak, that is 1.6% at the peak itself.
+Power is computed by sign-off at the slow corner (1.08 V, 125 C), where the
+specification states its targets, from the activity of a bench run on the
+final netlist without cell delays, so glitch power is left out. Static IR
+drop is over the six VDD and six VSS bond pads, without the pads' own
+current. The limit is 2% at 1.25 times each mode's peak, that is 1.6% at the
+peak itself.
 
 ========= ================================== ======= ====== ====== ====== ============ ============
 mode      workload                           total   core   pads   SRAMs  IR drop VDD  IR drop VSS
                                              (mW)    (mW)   (mW)   (mW)
 ========= ================================== ======= ====== ====== ====== ============ ============
-func      mode B, 20 kHz, 64-QAM, NCO at     106.2   66.5   39.6   8.4    0.56%        0.41%
-          26.1 MHz, over one transform                                    (6.75 mV)    (4.88 mV)
-shift     random fill through all chains     45.8    27.4   18.5   1.8    0.22%        0.16%
-                                                                          (2.62 mV)    (1.93 mV)
-capture   two capture cycles                 104.2   88.7   15.5   1.4    0.71%        0.53%
-                                                                          (8.49 mV)    (6.41 mV)
-bist      March C- on ``u_ci_mem0``          105.4   96.6   8.9    43.4   0.76%        0.54%
-                                                                          (9.15 mV)    (6.48 mV)
+func      mode B, 20 kHz, 64-QAM, NCO at     86.0    53.5   32.5   6.5    0.59%        0.43%
+          26.1 MHz, over one transform                                    (6.34 mV)    (4.63 mV)
+shift     random fill through all chains     38.0    22.8   15.1   1.6    0.23%        0.16%
+                                                                          (2.47 mV)    (1.77 mV)
+capture   two capture cycles                 89.6    73.3   16.4   4.6    0.75%        0.54%
+                                                                          (8.12 mV)    (5.87 mV)
+bist      March C- on ``u_ci_mem0``          81.7    74.4   7.3    34.2   0.73%        0.52%
+                                                                          (7.90 mV)    (5.62 mV)
 ========= ================================== ======= ====== ====== ====== ============ ============
 
-Core is the total less the pads. func and shift come from ``make signoff``
-of commit 65b5f84. The power of capture and BIST comes from the same run,
-and their IR drop from ``signoff run signoff/barberry_exc.toml -D
-variant=capture --only power,ir`` (and ``variant=bist``) on the same
-database. The slow and fast corners were not run for power.
+Core is the total less the pads. func and shift are the whole sign-off runs
+of their variants, and capture and BIST their ``--only power,ir`` runs, all
+in the run named at the top of this chapter. The specification gives the
+typical corner's figures beside these.
 
 Test mode and scan
 ------------------
@@ -262,15 +261,15 @@ Tests on the final netlist
 --------------------------
 
 ``make signoff`` runs these tests on the netlist of the final database, besides
-sign-off's own gate-level runs of the bench. All passed in the run of commit
-65b5f84.
+sign-off's own gate-level runs of the bench. All passed in the run named at
+the top of this chapter.
 
 ================================= ========================================================== ===============
 test                              what it shows                                              result
 ================================= ========================================================== ===============
 scan shift (``make scan-sim``)    a random pattern shifted through all eight chains on the   8 of 8 chains
                                   staggered group clocks comes out of each ``dac_data[c]``
-                                  after exactly the chain's listed length (699 to 713
+                                  after exactly the chain's listed length (701 to 713
                                   flops)
 BIST (``make bist-sim``)          a run started through the TAP reads DONE with every FAIL   2 of 2
                                   bit 0, and with bit 5 of ``u_ci_mem0``'s read data held
@@ -280,12 +279,15 @@ four-state reset                  after ``rst_n`` no control output (``strm_read
                                   ``dac_clk``) is unknown, in Icarus from an unknown start
 capture (bench ``test=capture``)  a random scan load, two capture cycles, then function      pass
                                   from ``rst_n`` with the reset values read back, run by
-                                  sign-off as the power workload of mode capture
+                                  sign-off's gate-level simulation from four starts and
+                                  as the power workload of mode capture
 ================================= ========================================================== ===============
 
 The capture test checks the ``spi_miso`` strobe one period after the last
 capture pulse. On the RTL that strobe cannot fail, since the test-mode
-outputs are low there, so the final netlist is where it counts.
+outputs are low there, so the final netlist is where it counts. With the
+strobe moved one period late it failed there from two of the four starts
+(``runs/fourth-pass.rst``).
 
 Hand-off views
 --------------
@@ -326,19 +328,20 @@ readers drop.
 
 ``make handoff`` also times the logic netlist with the slow corner's SPEF
 and the func SDC in OpenSTA, where every net of the SPEF must be found. On
-the database of commit 65b5f84 that gave +0.042 ns of setup and +0.222 ns of
-hold slack, equal to sign-off's figures for func at the slow corner. It then
-reads each model back with the chip alone on a board, 8 pF on the DAC pins
-and propagated clocks. It reported these arcs (ns), and the fast model's
-clock to output lies below the slow model's on every DAC pin:
+the final database of the run named at the top of this chapter that gave
++0.474 ns of setup and +0.315 ns of hold slack, equal to sign-off's figures
+for func at the slow corner. It then reads each model back with the chip
+alone on a board, 8 pF on the DAC pins and propagated clocks. It reported
+these arcs (ns), and the fast model's clock to output lies below the slow
+model's on every DAC pin:
 
 ============================================ ============== ============== ==============
 arc                                          slow           typical        fast
 ============================================ ============== ============== ==============
-``core_clk`` to ``dac_data``, 16 pins        6.478 to 7.277 3.832 to 4.495 2.568 to 3.089
-``core_clk`` to ``dac_clk``, rising          5.024          3.062          2.137
-``strm_data`` setup to ``strm_clk``, worst   4.274          2.796          1.966
-``strm_data`` hold to ``strm_clk``, worst    -1.180         -0.678         -0.413
+``core_clk`` to ``dac_data``, 16 pins        6.919 to 7.639 4.107 to 4.714 2.751 to 3.232
+``core_clk`` to ``dac_clk``, rising          5.016          3.059          2.135
+``strm_data`` setup to ``strm_clk``, worst   4.311          2.813          1.978
+``strm_data`` hold to ``strm_clk``, worst    -0.580         -0.350         -0.245
 ============================================ ============== ============== ==============
 
 The pinout page is written by ``make pinout`` from the routed database and

@@ -132,26 +132,26 @@ Current chains
 --------------
 
 The lengths follow from the group sizes, since a chain never leaves its group.
-The figures below are from the stitch of commit 37df138 (5,668 scan flops in
-groups of 1,399, 1,426, 1,423 and 1,420, 1.93% apart).
+The figures below are from the stitch of the flow run of commit 23f9a7e
+(5,672 scan flops in groups of 1,403, 1,426, 1,423 and 1,420, 1.64% apart).
 
 ======= ====== ======== ============ =========================================
 chain   group  flops    wire (um)    last flop
 ======= ====== ======== ============ =========================================
-0       0      699      17,072       ``u_ifft/u_engine/gather_re[0][123]``
-1       0      700      33,831       ``u_ifft/u_engine/gather_re[1][95]``
-2       1      713      34,032       ``u_ifft/u_fft_mem2/bist_dout[63]``
-3       1      713      30,165       ``u_cell_ilv/u_ci_mem1/bist_dout[63]``
-4       2      711      25,987       ``u_ifft/u_engine/u_kernel/d_im_q1[0]``
-5       2      712      30,680       ``u_upconv/u_mult_i/low_product[21]``
-6       3      710      27,388       ``u_upconv/u_mult_q/product[20]``
-7       3      710      24,738       ``u_upconv/u_mult_q/product[26]``
+0       0      701      16,943       ``u_ifft/u_engine/gather_im[1][91]``
+1       0      702      34,145       ``u_ifft/u_engine/gather_im[0][91]``
+2       1      713      34,475       ``u_ifft/u_fft_mem2/bist_dout[46]``
+3       1      713      28,744       ``u_cell_ilv/u_ci_mem1/bist_dout[62]``
+4       2      711      26,130       ``u_ifft/u_engine/u_kernel/d_im_q1[3]``
+5       2      712      31,024       ``u_upconv/u_mult_i/low_product[22]``
+6       3      710      31,121       ``u_upconv/u_mult_q/product[24]``
+7       3      710      25,877       ``u_upconv/u_mult_q/high_product[25]``
 ======= ====== ======== ============ =========================================
 
 Chain 3 holds the stream interface's flops on ``strm_clk`` and chain 5 the
 SPI registers, with the 32 falling-edge flops behind ``scan_lockup_5``. Wire
 is the Manhattan length from the scan-input pad through the flops to the
-scan-output pad, before routing. The longest chain is 2.0% longer than the
+scan-output pad, before routing. The longest chain is 1.7% longer than the
 shortest, within the 5% that the specification allows, and ``make measure``
 holds the groups to 2%.
 

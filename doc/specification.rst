@@ -417,16 +417,18 @@ brought to about the same value by a designed delay in the DAC data path. The ma
 are measured by ``make dac-timing`` on the final database, with extracted
 parasitics at each corner.
 
-================================= ================================ ==========================
-figure                            whole run of commit 65b5f84      run with the data delay
-================================= ================================ ==========================
-change after ``dac_clk``, slow    0.824 to 2.917 ns                not run yet
-change after ``dac_clk``, fast    0.160 to 1.245 ns                not run yet
-setup margin at the pins, slow    0.820 ns (``dac_data[5]``)       not run yet
-hold margin at the pins, fast     0.120 ns (``dac_data[8]``)       not run yet
-================================= ================================ ==========================
+================================= ================================ ================================
+figure                            whole run of commit 65b5f84      whole run of commit 23f9a7e
+================================= ================================ ================================
+change after ``dac_clk``, slow    0.824 to 2.917 ns                1.244 to 3.303 ns
+change after ``dac_clk``, fast    0.160 to 1.245 ns                0.332 to 1.397 ns
+setup margin at the pins, slow    0.820 ns (``dac_data[5]``)       0.434 ns (``dac_data[15]``)
+hold margin at the pins, fast     0.120 ns (``dac_data[8]``)       0.292 ns (``dac_data[10]``)
+================================= ================================ ================================
 
-The run of commit 65b5f84 had no data delay.
+The run of commit 65b5f84 had no data delay. In the run of commit 23f9a7e
+an ``sg13g2_dlygate4sd2_1`` stands between each DAC register and its pad
+driver, and the smaller margin is 0.67 of the larger.
 
 Floorplan
 ---------
@@ -520,20 +522,27 @@ capture    104.2        88.7               0.71%          variant ``capture``, `
 bist       105.4        96.6               0.76%          variant ``bist``, ``--only power,ir``
 ========== ============ ================== ============== =============================================
 
-``make signoff`` runs power alone for capture and BIST, so their IR figures
-come from ``signoff run signoff/barberry_exc.toml -D variant=NAME --only
-power,ir`` on the same database.
+At commit 65b5f84 ``make signoff`` ran power alone for capture and BIST, so
+those IR figures come from ``signoff run signoff/barberry_exc.toml -D
+variant=NAME --only power,ir`` on the same database. ``make signoff`` now
+runs power and IR for both.
 
-Slow corner (1.08 V, 125 C), final run:
+Slow corner (1.08 V, 125 C), whole run of commit 23f9a7e:
 
 ========== ============ ================== ============== =============================================
-mode       power (mW)   core rail (mW)     IR drop, VDD   run and commit
+mode       power (mW)   core rail (mW)     IR drop, VDD   run
 ========== ============ ================== ============== =============================================
-func       not run yet  not run yet        not run yet
-shift      not run yet  not run yet        not run yet
-capture    not run yet  not run yet        not run yet
-bist       not run yet  not run yet        not run yet
+func       86.0         53.5               0.59%          ``make signoff``, variant ``func``
+shift      38.0         22.8               0.23%          ``make signoff``, variant ``shift``
+capture    89.6         73.3               0.75%          variant ``capture``, ``--only power,ir``
+bist       81.7         74.4               0.73%          variant ``bist``, ``--only power,ir``
 ========== ============ ================== ============== =============================================
+
+At the typical corner the final database of commit 34aa2c2, whose ECO
+differs by one resized cell and its reroute, draws 106.5 mW in func (66.9 mW
+on the core rail) with 0.59% of drop on VDD. The typical-corner power runs
+of commit 23f9a7e were stopped by the build machine's out-of-memory killer. Every drop is under the limit of
+1.6% at each mode's own peak.
 
 The core rail column is the power without the pads.
 

@@ -245,7 +245,10 @@ all modules    85%    29 of 30 (96.7%)              29 of 30
 control logic  70%    19 of 20 (95%)                19 of 20
 ============== ====== ============================= =================
 
-No release run was made, since a release runs every check.
+The release run of commit 23f9a7e (``make signoff SIGNOFF_FLAGS=--release``),
+where only the main bench counts, gave the same 29 of 30 and 19 of 20, with
+93.9% of lines and 93.1% of branches covered. Its twelve runs took 40.7 s
+together there, with the flow's other runs loading the machine.
 
 Some mutants are caught by one run alone. A wrong bit in the clear value of
 a CIC integrator changes the output only where the integrators carry bits

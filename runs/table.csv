@@ -21,3 +21,7 @@ second-pass-f2bd518,signoff,0.296,not read,0.068,0,0,960155
 placement-dac-model-f2bd518,place,0.246,0.000,-0.450,not run,not run,not read
 third-pass-9daac09,signoff,0.042,not read,0.073,0,0,960228
 third-pass-65b5f84,signoff,0.042,not read,0.073,0,0,960231
+fourth-pass-450b034,place,-0.169,-0.526,-0.457,not run,not run,not read
+fourth-pass-450b034,grt,-0.188,-1.659,-0.060,0,not run,not read
+fourth-pass-34aa2c2,signoff,0.461,not read,0.064,0,0,962470
+fourth-pass-23f9a7e,signoff,0.474,not read,0.060,0,0,962575
