@@ -9,8 +9,10 @@ given in :doc:`interface`, and every pad with its bond-pad position in
 :doc:`pinout`.
 
 Unless a figure names another run, the figures of this chapter come from
-``make signoff SIGNOFF_FLAGS=--release`` in a checkout of commit 23f9a7e, on
-the final database that the flow of that commit builds (``runs/fourth-pass.rst``).
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+fa7c56a, whose flow ran from an empty build folder (``runs/release-1.0.rst``).
+Its final database equals that of the release run of commit 23f9a7e
+(``runs/fourth-pass.rst``) byte for byte.
 
 Die and supplies
 ----------------
@@ -198,8 +200,9 @@ bist      March C- on ``u_ci_mem0``          81.7    74.4   7.3    34.2   0.73% 
 
 Core is the total less the pads. func and shift are the whole sign-off runs
 of their variants, and capture and BIST their ``--only power,ir`` runs, all
-in the run named at the top of this chapter. The specification gives the
-typical corner's figures beside these.
+in the run named at the top of this chapter. At the typical corner (1.20 V,
+25 C) the same run gives func 106.5 mW (66.9 mW core, 0.59% on VDD) and
+shift 45.9 mW (27.5 mW core, 0.22% on VDD).
 
 Test mode and scan
 ------------------

@@ -527,7 +527,8 @@ those IR figures come from ``signoff run signoff/barberry_exc.toml -D
 variant=NAME --only power,ir`` on the same database. ``make signoff`` now
 runs power and IR for both.
 
-Slow corner (1.08 V, 125 C), whole run of commit 23f9a7e:
+Slow corner (1.08 V, 125 C), whole run of commit 23f9a7e, and the same in the
+release run of commit fa7c56a on the same final database:
 
 ========== ============ ================== ============== =============================================
 mode       power (mW)   core rail (mW)     IR drop, VDD   run
@@ -538,11 +539,11 @@ capture    89.6         73.3               0.75%          variant ``capture``, `
 bist       81.7         74.4               0.73%          variant ``bist``, ``--only power,ir``
 ========== ============ ================== ============== =============================================
 
-At the typical corner the final database of commit 34aa2c2, whose ECO
-differs by one resized cell and its reroute, draws 106.5 mW in func (66.9 mW
-on the core rail) with 0.59% of drop on VDD. The typical-corner power runs
-of commit 23f9a7e were stopped by the build machine's out-of-memory killer. Every drop is under the limit of
-1.6% at each mode's own peak.
+At the typical corner (1.20 V, 25 C) the release run of commit fa7c56a,
+on the same final database, gives func 106.5 mW (66.9 mW on the core rail)
+with 0.59% of drop on VDD, and shift 45.9 mW (27.5 mW) with 0.22%
+(``runs/release-1.0.rst``). Every drop is under the limit of 1.6% at each
+mode's own peak.
 
 The core rail column is the power without the pads.
 

@@ -248,7 +248,11 @@ control logic  70%    19 of 20 (95%)                19 of 20
 The release run of commit 23f9a7e (``make signoff SIGNOFF_FLAGS=--release``),
 where only the main bench counts, gave the same 29 of 30 and 19 of 20, with
 93.9% of lines and 93.1% of branches covered. Its twelve runs took 40.7 s
-together there, with the flow's other runs loading the machine.
+together there, with the flow's other runs loading the machine. In the
+release run of commit fa7c56a they took 48 s (variant func, with a GDS
+comparison beside sign-off) and 45 s (variant shift), beside sign-off's
+other checks at 14 jobs: over the 40 s of the plan (``runs/release-1.0.rst``).
+The mutant and coverage figures there were the same.
 
 Some mutants are caught by one run alone. A wrong bit in the clear value of
 a CIC integrator changes the output only where the integrators carry bits

@@ -4,7 +4,8 @@ DATABASE ?= build/flow/final.odb
 GDS ?= build/flow/final.gds
 SPEF_DIR ?= build/signoff/func/parasitics
 HANDOFF_DIR ?= build/handoff
-PINOUT_SOURCE ?= $(DATABASE)
+# the header names the database and the commit of the checkout that built it
+PINOUT_SOURCE ?= $(DATABASE) of commit $(shell git rev-parse --short HEAD)
 
 .PHONY: handoff pinout
 

@@ -11,24 +11,29 @@ in four staggered shift-clock groups, memory BIST and a JTAG TAP.
 
 ![routed layout](runs/fourth-pass-routed.png)
 
-**Release 1.0 is commit 23f9a7e.** On the final database that its flow
-builds, both sign-off variants, `barberry_exc-func` and `barberry_exc-shift`,
-end in SIGNOFF PASS with the release bars (`signoff run --release`: nothing
-pending, the main bench alone over the mutant bars), and every project check
-passes (`runs/fourth-pass.rst`). `signoff/pending` is empty. One step of that
-run did not go as written: `make signoff` started the two variants side by
-side, and the build machine's out-of-memory killer stopped the shift variant
-(17.4 GB) and the two typical-corner power runs, so `make signoff` exited 1.
-The shift variant then ran again with the same command, checkout and
-database, and passed. The Makefile now runs the variants one after the
-other (commit c3b897c); that version has not been run as a whole.
+**Release 1.0 is commit fa7c56a.** `make signoff SIGNOFF_FLAGS=--release`
+in a clean checkout of that commit, with an empty build folder, ran the flow
+from synthesis to the GDS and then the whole sign-off, and ended with exit 0
+after 235 minutes (`runs/release-1.0.rst`): both sign-off variants,
+`barberry_exc-func` and `barberry_exc-shift`, end in SIGNOFF PASS with the
+release bars (nothing pending, the main bench alone over the mutant bars),
+the power and IR runs of capture, BIST and the typical corner pass, and
+every project check passes. `make handoff` built all 15 views from that
+database. `signoff/pending` is empty. The flow repeated the database of
+commit 23f9a7e byte for byte, stage by stage.
+
+The commits after fa7c56a change only this README, `doc/`, `runs/` (not
+`runs/signoff.csv`) and the pinout header's source line in
+`scripts/handoff/handoff.mk`. No flow stage hashes or reads them, and none
+is among the inputs that sign-off's report lists with their hashes.
 
 ## Targets and results
 
 Every figure below comes from `make signoff SIGNOFF_FLAGS=--release` in a
-checkout of commit 23f9a7e, on the final database that the flow of the
-same scripts built there (`runs/fourth-pass.rst`), with the shift variant
-run again as above, unless its source names another run. Power and IR drop are at the slow corner (1.08 V, 125 C),
+clean checkout of commit fa7c56a (`runs/release-1.0.rst`), unless its source
+names another run. Its final database is that of the release run of commit
+23f9a7e (`runs/fourth-pass.rst`), so the figures of the two runs are equal
+except the bench's time. Power and IR drop are at the slow corner (1.08 V, 125 C),
 where the specification states its targets.
 
 | target | specification | measured | source |
@@ -49,14 +54,14 @@ where the specification states its targets.
 | scan groups | flops equal within 2% | 1,403 to 1,426 (1.64%) | `make measure` |
 | hold-buffer area | under 8% of cell area | 0.91% | `make measure` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 5.00 um, 0 violations | `make measure` |
-| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.59% at 86.0 mW, shift 0.23% at 38.0 mW, capture 0.75% at 89.6 mW, BIST 0.73% at 81.7 mW (VDD, slow corner) | sign-off `ir` of each variant |
+| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.59% at 86.0 mW, shift 0.23% at 38.0 mW, capture 0.75% at 89.6 mW, BIST 0.73% at 81.7 mW (VDD, slow corner); at the typical corner func 0.59% at 106.5 mW, shift 0.22% at 45.9 mW | sign-off `ir` of each variant |
 | equivalence, RTL comparison | final netlist equal to the synthesized one and to the RTL | both pass; the 24 of 5,712 register next states that the proof left open showed no difference in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
 | crossings | every crossing listed with its scheme | 23 of 23 items pass | sign-off `crossings` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 (12 runs on each netlist, four starts each), the capture strobe included | sign-off `gatesim` |
 | four-state simulation | no control output unknown after reset | 0 unknown samples on the final netlist | `make xcheck-netlist` |
 | memory BIST on the final netlist | pass, and a forced fault found | 2 of 2: every FAIL bit 0, DONE 102,668 cycles after the request, and FAIL on `u_ci_mem0` alone with one of its read-data bits held low | `make bist-sim` |
 | DAC samples per cycle | 1.0 in service and at the stress rate | 1.0 and 1.0 | sign-off `bench` |
-| bench runs | all pass, under 40 s together | 12 of 12; 34.6 s by `make bench` at commit 38f0fd6, 40.7 s in the release run with the flow's other runs loading the machine | sign-off `bench` |
+| bench runs | all pass, under 40 s together | 12 of 12; 34.6 s by `make bench` at commit 38f0fd6; 48 s (func) and 45 s (shift) in the release run of commit fa7c56a, beside sign-off's other checks; not met there | sign-off `bench` |
 | coverage | 90% of lines and branches | 93.9% of lines and 93.1% of branches, by the main bench alone | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic, by the main bench alone at a release | 29 of 30 (96.7%), 19 of 20 (95%) | sign-off `mutants` |
 | cells | about 32,000 planned, corrected to 62,400 at the first synthesis | 62,481 synthesized (52,880 logic cells, 5,756 registers); 962,575 um2 of cells after the ECO | sign-off `size` |
@@ -89,12 +94,12 @@ does not contain. `bash .ci/run` installs the Debian packages that it uses.
 
 `build/` holds every result and is not part of the repository. On the build machine (15
 cores, 48 GB) `bash .ci/run` took 15 minutes from a clean clone of commit
-f76a3bd with an empty HOME and ended with `20 passed, 0 failed`. The flow
-from placement to the GDS took about an hour at eight threads, 24 minutes
-of it in the ECO stage (flow runs of commits 450b034 to c2641e3). The
-release run of `make signoff` took 79 minutes with the two variants side by
-side (func 62 minutes) and exited 1 as described above; the shift variant
-took 56 minutes in its second run. Each sign-off variant holds about 17 GB.
+f76a3bd with an empty HOME and ended with `20 passed, 0 failed`. In the
+release run of commit fa7c56a, `make signoff` from an empty build folder
+took 235 minutes: the flow from synthesis to the GDS 62 minutes at eight
+threads, the variants func and shift 53 minutes each, the four power runs
+46 minutes and the project checks 21 minutes. Each sign-off variant holds
+about 17 GB, so the variants run one after the other.
 
 The design is flat, so no timing script across a hierarchy is needed.
 
@@ -122,22 +127,17 @@ review row P9).
 
 Nothing is pending. These weaknesses are known and written down:
 
-- `make signoff` as it stands (variants one after the other) was not run as
-  a whole; the release run above ran the variants side by side and needed
-  the shift variant run again alone.
-- The typical-corner power of the final database was not recorded, since
-  the out-of-memory killer stopped those runs. The typical figures in the
-  specification come from the database of commit 34aa2c2, which differs by
-  one resized cell.
 - `make fill-timing` extracts the fill as grounded metal, an upper bound on
   the floating fill, and leaves out the Activ and GatPoly fill. Its worst
   setup with the fill is +0.134 ns.
 - The Activ density is 37.1% against 35%. Fill up to 2 um of the pads
   reached 38.8% but has not been through the kit's DRC, so the 12 um
   keep-out stays.
-- The bench's twelve runs took 40.7 s together in the release run while the
-  flow's other runs loaded the machine, and 34.6 s by `make bench` on a
-  lighter load, against the 40 s asked for.
+- The bench's twelve runs took 48 s (variant func) and 45 s (variant shift)
+  together in the release run of commit fa7c56a, where sign-off runs them
+  beside its other checks, and 34.6 s by `make bench` on a lighter load at
+  commit 38f0fd6, against the 40 s of the plan. Sign-off passes with a note;
+  the plan's figure is not met under that load.
 - The flow SDC still times the tester's scan enable into the SPI registers
   against `spi_sclk`, a path that exists only in test mode on `core_clk`
   and that no sign-off mode times; global route ends at -0.188 ns on it.
