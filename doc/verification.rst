@@ -251,7 +251,8 @@ where only the main bench counts, gave the same 29 of 30 and 19 of 20, with
 together there, with the flow's other runs loading the machine. In the
 release run of commit fa7c56a they took 48 s (variant func, with a GDS
 comparison beside sign-off) and 45 s (variant shift), beside sign-off's
-other checks at 14 jobs: over the 40 s of the plan (``runs/release-1.0.rst``).
+other checks at 14 jobs, and 49 s and 54 s by ``make bench`` on the idle
+machine afterwards: over the 40 s of the plan (``runs/release-1.0.rst``).
 The mutant and coverage figures there were the same.
 
 Some mutants are caught by one run alone. A wrong bit in the clear value of

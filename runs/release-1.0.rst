@@ -102,7 +102,15 @@ beside its other checks at 14 jobs; in variant func, a GDS comparison
 (``strmcmp``) ran beside it as well. ``make bench`` alone took 34.6 s at
 commit 38f0fd6. The sum of the runs' own times is what counts; the
 slowest runs were ``workload`` (16.4 s), ``sync`` (9.6 s), ``stress``
-(7.2 s) and ``frames`` (6.2 s) in variant func. This stays open.
+(7.2 s) and ``frames`` (6.2 s) in variant func.
+
+After the release run, ``make bench`` in the same checkout on the idle
+machine (load average about 2) counted 49 s and then 54 s; in the second,
+the runs' CPU time (53.7 s) equalled their wall time, so the time is the
+runs' own and not contention. ``make bench`` in a checkout of commit
+38f0fd6, whose bench had nine runs, counted 44 s the same hour. The
+machine's speed varies from day to day, but the bench is over the plan's
+40 s at this commit. This stays open.
 
 Hand-off
 --------

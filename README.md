@@ -61,7 +61,7 @@ where the specification states its targets.
 | four-state simulation | no control output unknown after reset | 0 unknown samples on the final netlist | `make xcheck-netlist` |
 | memory BIST on the final netlist | pass, and a forced fault found | 2 of 2: every FAIL bit 0, DONE 102,668 cycles after the request, and FAIL on `u_ci_mem0` alone with one of its read-data bits held low | `make bist-sim` |
 | DAC samples per cycle | 1.0 in service and at the stress rate | 1.0 and 1.0 | sign-off `bench` |
-| bench runs | all pass, under 40 s together | 12 of 12; 34.6 s by `make bench` at commit 38f0fd6; 48 s (func) and 45 s (shift) in the release run of commit fa7c56a, beside sign-off's other checks; not met there | sign-off `bench` |
+| bench runs | all pass, under 40 s together | 12 of 12; 48 s (func) and 45 s (shift) in the release run of commit fa7c56a, and 49 s and 54 s by `make bench` at that commit on the idle machine after it; not met (34.6 s by `make bench` at commit 38f0fd6 on an earlier day) | sign-off `bench` |
 | coverage | 90% of lines and branches | 93.9% of lines and 93.1% of branches, by the main bench alone | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic, by the main bench alone at a release | 29 of 30 (96.7%), 19 of 20 (95%) | sign-off `mutants` |
 | cells | about 32,000 planned, corrected to 62,400 at the first synthesis | 62,481 synthesized (52,880 logic cells, 5,756 registers); 962,575 um2 of cells after the ECO | sign-off `size` |
@@ -133,11 +133,14 @@ Nothing is pending. These weaknesses are known and written down:
 - The Activ density is 37.1% against 35%. Fill up to 2 um of the pads
   reached 38.8% but has not been through the kit's DRC, so the 12 um
   keep-out stays.
-- The bench's twelve runs took 48 s (variant func) and 45 s (variant shift)
-  together in the release run of commit fa7c56a, where sign-off runs them
-  beside its other checks, and 34.6 s by `make bench` on a lighter load at
-  commit 38f0fd6, against the 40 s of the plan. Sign-off passes with a note;
-  the plan's figure is not met under that load.
+- The bench's twelve runs took 45 to 54 s together at commit fa7c56a
+  (48 s and 45 s in the release run's variants, 49 s and 54 s in two runs of
+  `make bench` on the idle machine after it), against the 40 s of the plan.
+  The same `make bench` at commit 38f0fd6, whose bench had nine runs, took
+  44 s that day, where 34.6 s had been counted on an earlier day, so the
+  machine's speed varies, but the plan's figure is not met. Sign-off passes
+  with a note. The `workload` run (12 to 16 s), which must run at the real
+  rate to reach its power window, is the largest share.
 - The flow SDC still times the tester's scan enable into the SPI registers
   against `spi_sclk`, a path that exists only in test mode on `core_clk`
   and that no sign-off mode times; global route ends at -0.188 ns on it.
