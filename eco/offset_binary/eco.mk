@@ -1,0 +1,151 @@
+# offset-binary ECO on the routed database of release 1.0
+
+ECO_NAME := offset_binary
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_SCRIPTS := eco/$(ECO_NAME)
+ECO_CONFIG := signoff/barberry_exc_$(ECO_NAME).toml
+ECO_PATCHES := $(wildcard $(ECO_SCRIPTS)/*.patch)
+ECO_COPIED = $(sort $(shell find rtl tb model tests/units tests/cases -type f -not -path '*/__pycache__/*')) design.json
+
+# a stage reruns only when the hash of its inputs' names and contents changes
+define eco_stage
+	@mkdir -p $(ECO_DIR)
+	@sum=$$(for file in $(2); do echo "$$file"; cat "$$file"; done | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_DIR)/$(1).stamp ] && [ "$$sum" = "$$(cat $(ECO_DIR)/$(1).stamp)" ]; then \
+	    echo "eco $(1): inputs unchanged"; \
+	else \
+	    rm -f $(ECO_DIR)/$(1).stamp && $(3) && echo "$$sum" > $(ECO_DIR)/$(1).stamp && echo "eco $(1): written"; \
+	fi
+endef
+
+.PHONY: eco-src eco-synth eco-edit eco-place eco-route eco-final eco-units eco-bench eco-mutants
+
+eco-src:
+	$(call eco_stage,src,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_SCRIPTS)/apply.sh, \
+	    ECO_DIR=$(ECO_DIR) bash $(ECO_SCRIPTS)/apply.sh > $(ECO_DIR)/src.log 2>&1 || { cat $(ECO_DIR)/src.log; false; })
+
+# the patched RTL through the flow's own synthesis
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_DIR)/orfs NUM_CORES=$(FLOW_THREADS)
+ECO_RTL = $(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))
+
+eco-synth: eco-src
+	$(call eco_stage,synth,$(ECO_DIR)/src.stamp flow/config.mk, \
+	    $(ECO_ORFS) clean_synth > /dev/null && \
+	    $(ECO_ORFS) synth VERILOG_FILES="$(abspath $(ECO_RTL))" > $(ECO_DIR)/synth.log 2>&1 && \
+	    cp $(ECO_DIR)/orfs/results/ihp-sg13g2/barberry_exc/base/1_synth.odb $(ECO_DIR)/synth.odb && \
+	    cp $(ECO_DIR)/orfs/results/ihp-sg13g2/barberry_exc/base/1_2_yosys.v $(ECO_DIR)/synth.v)
+
+eco-units: eco-src
+	@set -e; for t in $(ECO_DIR)/src/tests/units/*/run.sh; do echo "== $$t"; bash $$t; done
+
+eco-bench: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
+
+eco-mutants: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_mutants
+
+# the cones of the registers whose next state the patch changes, from the
+# resynthesized netlist flattened as the database is
+ECO_LIBS = $(PLATFORM_FILES)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_FILES)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+           $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+ECO_REGISTERS = u_core/u_spi_regs/cfg_offset_binary$$_DFFE_PN0P_ u_core/u_spi_regs/rd_hold[1]$$_DFFE_PN0P_
+
+eco-cones: eco-synth
+	$(call eco_stage,cones,$(ECO_DIR)/synth.stamp $(ECO_SCRIPTS)/cones.py, \
+	    yosys -q -l $(ECO_DIR)/cones.log -p "$(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO_DIR)/synth.v; \
+	        hierarchy -top barberry_exc; setattr -mod -unset keep_hierarchy; flatten -separator /; write_json $(ECO_DIR)/flat.json" && \
+	    $(PYTHON) $(ECO_SCRIPTS)/cones.py $(ECO_DIR)/flat.json $(ECO_DIR)/cones.tcl '$(word 1,$(ECO_REGISTERS))' '$(word 2,$(ECO_REGISTERS))')
+
+# The edit, place and route steps run on release 1.0's final database. The
+# keep-out covers the DAC registers, their delay cells and pad drivers.
+ECO_ENV = ECO_DIR=$(CURDIR)/$(ECO_DIR) ECO_START=$(CURDIR)/$(FLOW_DIR)/final.odb \
+          ECO_CHAINS=$(CURDIR)/$(FLOW_DIR)/scan_chains.txt \
+          ECO_SIBLING='u_core/u_spi_regs/cfg_tx_en$$_DFFE_PN0P_' \
+          ECO_NEW_REGISTER='u_core/u_spi_regs/cfg_offset_binary$$_DFFE_PN0P_' \
+          ECO_REGISTER_NET=u_core/cfg_offset_binary \
+          ECO_DAC_REGISTER='u_core/u_upconv/dac_data[15]$$_DFF_PN0_' \
+          ECO_KEEP_OUT_CELLS='u_core/u_upconv/dac_data* dac_data_delay_* dac_pad_driver_* dac_clk_buf_*' \
+          ECO_KEEP_OUT_COUNT=46 ECO_KEEP_OUT_MARGIN=10 ECO_DIODE=sg13g2_antennanp
+eco_run = $(ECO_ENV) ECO_STEPS="$(1)" $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco_$(1) \
+          FLOW_DIR=$(CURDIR)/$(FLOW_DIR) > $(ECO_DIR)/$(1).log 2>&1 || { tail -20 $(ECO_DIR)/$(1).log; false; }
+
+eco-edit: eco-cones final
+	$(call eco_stage,edit,$(ECO_DIR)/cones.stamp $(FLOW_DIR)/final.stamp $(ECO_SCRIPTS)/eco.tcl flow/scripts/open.tcl,$(call eco_run,edit))
+
+eco-place: eco-edit
+	$(call eco_stage,place,$(ECO_DIR)/edit.stamp,$(call eco_run,place))
+
+eco-route: eco-place
+	$(call eco_stage,route,$(ECO_DIR)/place.stamp,$(call eco_run,route))
+
+# The GDS is streamed as in the flow's final stage: seal ring and fill on the
+# top cell only.
+eco-final: eco-route
+	$(call eco_stage,final,$(ECO_DIR)/route.stamp flow/scripts/fill.py flow/scripts/gds_finish.py, \
+	    $(call eco_run,final) && \
+	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_FILES)/sg13g2.lyt \
+	        --output $(ECO_DIR)/klayout.lyt --lef-files $(PLATFORM_FILES)/lef/sg13g2_tech.lef \
+	        $(PLATFORM_FILES)/lef/sg13g2_stdcell.lef $(PLATFORM_FILES)/lef/sg13g2_io.lef \
+	        $(PLATFORM_FILES)/lef/bondpad_70x70.lef \
+	        $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) \
+	        --reference-dir $(ECO_DIR) --map-files $(wildcard $(PLATFORM_FILES)/*.map) > $(ECO_DIR)/gds.log 2>&1 && \
+	    GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=barberry_exc -rd in_def=$(ECO_DIR)/final.def \
+	        -rd in_files="$(PLATFORM_FILES)/gds/sg13g2_stdcell.gds $(PLATFORM_FILES)/gds/sg13g2_io.gds \
+	            $(PLATFORM_FILES)/gds/bondpad_70x70.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)" \
+	        -rd seal_file="" -rd out_file=$(ECO_DIR)/final_merged.gds -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" \
+	        -r $(FLOW_HOME)/util/def2stream.py >> $(ECO_DIR)/gds.log 2>&1 && \
+	    $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	        -rd input=$(ECO_DIR)/final_merged.gds -rd output=$(ECO_DIR)/final_seal.gds >> $(ECO_DIR)/gds.log 2>&1 && \
+	    $(KLAYOUT_KIT) -r flow/scripts/fill.py -rd input=$(ECO_DIR)/final_seal.gds \
+	        -rd output=$(ECO_DIR)/final_fill.gds >> $(ECO_DIR)/gds.log 2>&1 && \
+	    $(KLAYOUT_KIT) -r flow/scripts/gds_finish.py -rd input=$(ECO_DIR)/final_fill.gds \
+	        -rd output=$(ECO_DIR)/final.gds -rd top=barberry_exc >> $(ECO_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/gds.log; false; })
+
+# the DAC stage against release 1.0: its wires, and the clock arrival of each
+# DAC register at both corners on the sign-off parasitics of each run
+ECO_SPEF_DIR ?= build/signoff/eco_func/parasitics
+RELEASE_SPEF_DIR ?= build/signoff/func/parasitics
+
+eco-dac-stage:
+	@mkdir -p $(ECO_DIR)/dac_stage
+	@set -e; for corner in slow fast; do \
+	    DAC_DB=$(FLOW_DIR)/final.odb DAC_CORNER=$$corner DAC_SPEF=$$(ls $(RELEASE_SPEF_DIR)/$$corner*.spef) \
+	        DAC_OUT=$(ECO_DIR)/dac_stage/release_$$corner.tsv openroad -no_init -no_splash -exit $(ECO_SCRIPTS)/dac_stage.tcl \
+	        > $(ECO_DIR)/dac_stage/release_$$corner.log 2>&1 & \
+	    DAC_DB=$(ECO_DIR)/final.odb DAC_CORNER=$$corner DAC_SPEF=$$(ls $(ECO_SPEF_DIR)/$$corner*.spef) \
+	        DAC_OUT=$(ECO_DIR)/dac_stage/eco_$$corner.tsv openroad -no_init -no_splash -exit $(ECO_SCRIPTS)/dac_stage.tcl \
+	        > $(ECO_DIR)/dac_stage/eco_$$corner.log 2>&1 & \
+	done; wait
+	$(PYTHON) $(ECO_SCRIPTS)/dac_stage.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/dac_stage \
+	    build/dac_timing $(ECO_DIR)/checks/dac_timing
+
+# The ECO's whole sign-off: both variants, the power and IR runs as in
+# release 1.0, and the project's checks on the ECO's database.
+ECO_CHECKS = measure scan-sim xcheck-netlist bist-sim dac-timing fill-timing eco-dac-stage
+
+signoff-eco: eco-final
+	@mkdir -p build/signoff $(ECO_DIR)/checks; start=$$(date +%s); status=0; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D variant=$$variant $(SIGNOFF_FLAGS) --out build/signoff/eco_$$variant \
+	        > build/signoff/eco_$$variant.log 2>&1 || status=1; \
+	    tail -2 build/signoff/eco_$$variant.log; \
+	done; \
+	for run in $(POWER_RUNS); do \
+	    variant=$${run%%:*}; corner=$${run#*:}; out=eco_$$variant; \
+	    case $$corner in typ*) out=eco_$${variant}_typ ;; esac; \
+	    $(SIGNOFF) run $(ECO_CONFIG) -D variant=$$variant -D power_corner=$$corner --only power,ir \
+	        --out build/signoff/$$out > build/signoff/$$out.log 2>&1 || status=1; \
+	    tail -3 build/signoff/$$out.log; \
+	done; \
+	for check in $(ECO_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check NETLIST=$(ECO_DIR)/final.odb DATABASE=$(ECO_DIR)/final.odb \
+	        GDS=$(ECO_DIR)/final.gds SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt SPEF_DIR=$(ECO_SPEF_DIR) \
+	        MEASURE_SPEF_DIR=$(ECO_SPEF_DIR) DAC_BUILD=$(ECO_DIR)/checks/dac_timing FILL_BUILD=$(ECO_DIR)/checks/fill_timing \
+	        BIST_BUILD=$(ECO_DIR)/checks/bist_sim 2>&1 | tee $(ECO_DIR)/checks/$$check.log; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	echo "signoff-eco: $$(( ($$(date +%s) - start) / 60 )) minutes, exit $$status"; \
+	exit $$status
