@@ -248,3 +248,40 @@ Corrections after the first full pass
      - medium
      - the plan's size is corrected to the synthesized figure, and nothing is cut or added. The core is sized from the measured cell area (2,509.92 um square), and the size limit counts 64,000 synthesized cells
      - sign-off ``size`` (62,484 cells in the whole run of commit 65b5f84), ``make measure`` (utilization 54.0% in that run)
+
+Offset-binary ECO (release 1.1)
+-------------------------------
+
+Findings E1 to E4 come from reading the work order of the offset-binary ECO
+(``CTRL`` bit 1, :doc:`interface`) against the requirements, the plan and the
+signed-off RTL and flow of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - with ``CTRL`` = 3 a BIST run pulls the upconverter's unit reset, whose DAC output registers reset to 0 behind the inversion, so the pins show 0x0000 (negative full scale in offset binary) for the whole run, although ``OFFSET_BINARY`` keeps its value
+     - high
+     - the interface chapter states 0x0000 during every reset and BIST run in both formats, and the integration notes tell the board to mute the transmitter before either and to write ``CTRL`` before ``TX_EN``
+     - ``test=format`` (BIST started with ``OFFSET_BINARY`` at 1, pins held at 0x0000 through the run)
+   * - E2
+     - registers are the only names that the resynthesized netlist and the routed database share, so copying the fan-in cone of ``dac_data[15]`` would rebuild the 35-bit mixer sum behind it, beside the register with the smallest DAC margin
+     - medium
+     - one ``sg13g2_xor2_1`` goes by hand between bit 15's existing D net and its D pin, with the new register's output on its other input. Cones are copied only for the new ``CTRL`` register and for ``rd_hold[1]``, whose read-back changes, and sign-off ``equiv`` proves the whole against the resynthesized netlist
+     - sign-off ``frozen`` and ``equiv`` of ``barberry_exc_offset_binary``
+   * - E3
+     - nothing in the frozen checks holds the DAC stage while the ECO routes: a new cell beside bit 15, a new sink on a DAC clock leaf or a moved neighbour wire would shift the DAC window
+     - medium
+     - a keep-out of 10 um round each DAC register, delay cell, pad driver and ``dac_clk`` buffer admits only the XOR; the new register joins the clock leaf of ``CTRL`` bit 0, which clocks no DAC register; the data nets of the stage and the clock branches of the DAC registers and of ``dac_clk`` keep their wires
+     - ``make eco-dac-stage`` (wires equal, clock arrivals and ``make dac-timing`` figures within 10 ps of release 1.0)
+   * - E4
+     - a ``CTRL`` write is applied at the third or fourth ``core_clk`` edge after its 40th SPI edge, so the first sample in the new format cannot be stated as one cycle
+     - low
+     - the interface chapter gives both edges, with the pins one edge later, and the bench accepts either
+     - ``test=format`` (32 changes in mid-signal over 16 phases of the SPI frame against ``core_clk``)

@@ -32,7 +32,7 @@ port               dir   side  clock                 function
 ``jtag_tdo``       out   north ``jtag_tck``          TAP data out, changes on the falling edge, low when not shifting
 ``jtag_trst_n``    in    north asynchronous          TAP reset, active low
 ``irq``            out   north ``core_clk``          interrupt, active high
-``dac_data[15:0]`` out   east  ``dac_clk``           DAC sample, two's complement; scan outputs of chains 0 to 7 on bits 7:0
+``dac_data[15:0]`` out   east  ``dac_clk``           DAC sample in the format set by CTRL; scan outputs of chains 0 to 7 on bits 7:0
 ``dac_clk``        out   east                        forwarded ``core_clk``, the DAC samples on its rising edge
 ================== ===== ===== ===================== ======================================================
 
@@ -168,7 +168,9 @@ by a read.
 address name           access              reset          fields
 ======= ============== =================== ============== ============================================================
 0x00    CHIP_ID        RO                  0x4245_5801
-0x01    CTRL           RW                  0              [0] TX_EN
+0x01    CTRL           RW                  0              [0] TX_EN.
+                                                          [1] OFFSET_BINARY: 0 two's complement, 1 offset binary
+                                                          (from release 1.1)
 0x02    TX_MODE        RW                  0x0000_0066    [0] ROBM: 0 mode A, 1 mode B.
                                                           [3:1] OCC: spectrum occupancy 0 to 5 (6 and 7 act as 5).
                                                           [5:4] MSC_QAM: 0 4-QAM, 1 16-QAM, 2 64-QAM (3 acts as 2).
@@ -228,10 +230,10 @@ or disabled.
 Transmission control
 --------------------
 
-While ``TX_EN`` is 0 and after reset the frame timer is idle and ``dac_data``
-is 0. With ``TX_EN`` at 1, the first super-frame pulse starts transmission at
+While ``TX_EN`` is 0 and after reset the frame timer is idle and the DAC is
+sent 0. With ``TX_EN`` at 1, the first super-frame pulse starts transmission at
 frame 0, symbol 0. A write of ``BB_PERIOD``, even of the value it holds, or a
-write that clears ``TX_EN`` stops transmission at once. ``dac_data`` is 0 from
+write that clears ``TX_EN`` stops transmission at once. The DAC is sent 0 from
 the third cycle after the write is applied, the timer is idle, and the half-band
 filter, CIC and NCO are cleared. Transmission resumes at the next super-frame
 pulse while ``TX_EN`` is 1. The encoder's blocks in hand and the interleaver's
@@ -307,10 +309,51 @@ sample is first seen at the pins is given in :doc:`verification`.
 DAC output
 ----------
 
-``dac_data`` carries one 16-bit two's complement sample in every core cycle,
-with no gaps while transmitting. It is 0 while the timer is idle, during
-reset and BIST, and from a realignment until the first sample of the new
-frame. ``dac_clk`` is the forwarded core clock and runs in every mode.
+``dac_data`` carries one 16-bit sample in every core cycle, with no gaps while
+transmitting, in the format that ``OFFSET_BINARY`` selects. ``dac_clk`` is the
+forwarded core clock and runs in every mode.
+
+DAC data format
+~~~~~~~~~~~~~~~
+
+From release 1.1, CTRL bit 1 (``OFFSET_BINARY``) selects offset binary in
+place of two's complement, which is the reset value and the only format of
+release 1.0. In offset binary bit 15 of every word is inverted, so a sample v
+is sent as v + 32768, and the zeros sent while the timer is idle, after a stop
+and after a realignment appear as 0x8000 (mid-scale). The inversion lies ahead
+of the DAC output registers. The latency from the upconverter input to
+the pins (13 cycles at most) and the delay D from ``frame_sync`` to the first
+sample are the same in both formats.
+
+========================================== ======================= =======================
+state                                      OFFSET_BINARY 0         OFFSET_BINARY 1
+========================================== ======================= =======================
+transmitting                               v                       v with bit 15 inverted
+timer idle, after a stop, and from a       0x0000                  0x8000
+realignment to the first sample of the
+new frame
+``rst_n`` asserted                         0x0000                  0x0000
+BIST run, until the data path leaves       0x0000                  0x0000
+reset two cycles after the run ends
+========================================== ======================= =======================
+
+The DAC output registers are held cleared during reset and BIST, and an
+offset-binary DAC takes their 0x0000 as negative full scale. ``rst_n`` also
+clears ``OFFSET_BINARY``, so after it CTRL reads 0 and the pins stay at 0x0000
+until the host writes CTRL. The host must write
+``OFFSET_BINARY`` before ``TX_EN`` or in the same write, and the transmitter
+must be muted before a reset or a BIST run. A BIST run keeps
+``OFFSET_BINARY``. ``strm_rst_n``, ``jtag_trst_n`` and ``spi_cs_n`` leave CTRL
+and the pins as they are.
+
+A write of ``OFFSET_BINARY`` is applied like any other register write, at the
+third or fourth rising edge of ``core_clk`` after the write's 40th
+``spi_sclk`` edge, and the pins follow one edge later. The sample launched at
+the edge that applies the write keeps the old format, and every sample
+launched from the next edge on has the new one. Counted from the 40th
+``spi_sclk`` edge, the first sample in the new format is therefore launched at
+the fourth or the fifth rising edge of ``core_clk``, and a testbench must
+accept either.
 
 JTAG TAP
 --------
@@ -355,9 +398,10 @@ Memory BIST against functional traffic
 A BIST run holds the data path (``strm_if``, ``in_fifo``, ``mlc_enc``,
 ``cell_ilv``, ``frame_bld``, ``ifft``, ``hb_interp``, ``upconv``) and the
 frame timer in reset from its start until two core cycles after it ends.
-During that time ``strm_ready`` is low, ``dac_data`` is 0, ``frame_sync`` is
-ignored, ALIGNED is 0 and ``FIFO_LEVEL`` is 0. A byte transfer in progress on
-``strm_clk`` when the run starts is lost with the rest of the FIFO contents.
+During that time ``strm_ready`` is low, ``dac_data`` is 0x0000 in both
+formats, ``frame_sync`` is ignored, ALIGNED is 0 and ``FIFO_LEVEL`` is 0. A
+byte transfer in progress on ``strm_clk`` when the run starts is lost with
+the rest of the FIFO contents.
 The register port keeps working, and the registers, ``UNDERRUN`` and the sticky
 STATUS bits keep their values. After the run the data path is as after
 ``rst_n``: the FIFOs are empty, the stream side discards bytes up to the next
@@ -371,7 +415,7 @@ Resets
 ================= ======================== ================================ ============================================ ============================================
 reset             asserted, released       clears                           ports while asserted                         minimum length
 ================= ======================== ================================ ============================================ ============================================
-``rst_n``         at once, through a       everything but the TAP           ``strm_ready`` 0, ``dac_data`` 0,            4 ``core_clk`` cycles and 4 ``strm_clk``
+``rst_n``         at once, through a       everything but the TAP           ``strm_ready`` 0, ``dac_data`` 0x0000,       4 ``core_clk`` cycles and 4 ``strm_clk``
                   synchronizer in                                           ``spi_miso`` 0, ``irq`` 0                    cycles
                   ``core_clk`` and one in
                   ``strm_clk``
@@ -464,6 +508,17 @@ outcome.
      - write while transmitting
      - Transmission goes on. The accumulator adds the new step from the edge
        after the one that applies the write, with a continuous phase.
+   * - CTRL, DAC output
+     - ``OFFSET_BINARY`` write while transmitting
+     - Transmission goes on. Samples launched up to the edge that applies the
+       write keep the old format, and those from the next edge on have the
+       new one. No sample is dropped, repeated or delayed.
+   * - CTRL, DAC output
+     - write that changes ``OFFSET_BINARY`` and clears ``TX_EN`` while
+       transmitting
+     - Both take effect. The format changes at the edge after the one that
+       applies the write, and the pins show the idle code of the new format
+       from the third cycle after it is applied.
    * - CTRL, BB_PERIOD
      - ``BB_PERIOD`` write or ``TX_EN`` clear while transmitting
      - Transmission stops at once and resumes at the next super-frame pulse
@@ -481,6 +536,12 @@ outcome.
      - The write is applied. The timer is idle, so the active TX_MODE follows
        at once, and a ``BB_PERIOD`` write or a ``TX_EN`` clear has no further
        effect.
+   * - CTRL, DAC output
+     - BIST run started while ``OFFSET_BINARY`` is 1, or ``OFFSET_BINARY``
+       written during a run
+     - The write is applied and reads back at once. The pins show 0x0000
+       until the data path leaves reset, then the idle code of the format that
+       CTRL holds.
    * - SPI port
      - ``spi_cs_n`` rises after the 40th edge of a write, before the write is
        applied
@@ -522,7 +583,7 @@ outcome.
      - BIST start during stream traffic, a transform or transmission
      - The data path and the frame timer are held in reset from the start
        until two cycles after the run ends. The FIFO contents and a byte
-       crossing from ``strm_clk`` are lost, ``dac_data`` is 0, and
+       crossing from ``strm_clk`` are lost, ``dac_data`` is 0x0000, and
        transmission resumes at the next super-frame pulse with ``TX_EN`` at 1.
    * - ``frame_sync``
      - pulse during a BIST run, or first sampled high less than two edges

@@ -29,15 +29,20 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_DIR)/orfs NUM_CORES=$(FLOW_THREADS)
 ECO_RTL = $(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))
 
+# Only the RTL and its patch feed synthesis, so that a change of the bench
+# leaves the layout alone.
 eco-synth: eco-src
-	$(call eco_stage,synth,$(ECO_DIR)/src.stamp flow/config.mk, \
+	$(call eco_stage,synth,$(sort $(wildcard rtl/*.sv)) $(ECO_SCRIPTS)/rtl.patch flow/config.mk, \
 	    $(ECO_ORFS) clean_synth > /dev/null && \
 	    $(ECO_ORFS) synth VERILOG_FILES="$(abspath $(ECO_RTL))" > $(ECO_DIR)/synth.log 2>&1 && \
 	    cp $(ECO_DIR)/orfs/results/ihp-sg13g2/barberry_exc/base/1_synth.odb $(ECO_DIR)/synth.odb && \
 	    cp $(ECO_DIR)/orfs/results/ihp-sg13g2/barberry_exc/base/1_2_yosys.v $(ECO_DIR)/synth.v)
 
+# the unit tests that the patches change
+ECO_UNITS = spi_regs upconv
+
 eco-units: eco-src
-	@set -e; for t in $(ECO_DIR)/src/tests/units/*/run.sh; do echo "== $$t"; bash $$t; done
+	@set -e; for unit in $(ECO_UNITS); do echo "== $$unit"; bash $(ECO_DIR)/src/tests/units/$$unit/run.sh; done
 
 eco-bench: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
@@ -66,8 +71,8 @@ ECO_ENV = ECO_DIR=$(CURDIR)/$(ECO_DIR) ECO_START=$(CURDIR)/$(FLOW_DIR)/final.odb
           ECO_REGISTER_NET=u_core/cfg_offset_binary \
           ECO_DAC_REGISTER='u_core/u_upconv/dac_data[15]$$_DFF_PN0_' \
           ECO_KEEP_OUT_CELLS='u_core/u_upconv/dac_data* dac_data_delay_* dac_pad_driver_* dac_clk_buf_*' \
-          ECO_KEEP_OUT_COUNT=46 ECO_KEEP_OUT_MARGIN=10 ECO_DIODE=sg13g2_antennanp
-eco_run = $(ECO_ENV) ECO_STEPS="$(1)" $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco_$(1) \
+          ECO_KEEP_OUT_COUNT=46 ECO_KEEP_OUT_MARGIN=10
+eco_run = $(ECO_ENV) ECO_STEPS="$(or $(2),$(1))" $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco_$(1) \
           FLOW_DIR=$(CURDIR)/$(FLOW_DIR) > $(ECO_DIR)/$(1).log 2>&1 || { tail -20 $(ECO_DIR)/$(1).log; false; }
 
 eco-edit: eco-cones final
@@ -149,3 +154,10 @@ signoff-eco: eco-final
 	done; \
 	echo "signoff-eco: $$(( ($$(date +%s) - start) / 60 )) minutes, exit $$status"; \
 	exit $$status
+
+# runs/signoff.csv rows of the ECO's configuration, one variant after the other
+record-eco: eco-final
+	@status=0; for variant in $(SIGNOFF_VARIANTS); do \
+	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D variant=$$variant --record --only $(RECORD_CHECKS) \
+	        --out build/signoff/eco_record_$$variant || status=1; \
+	done; exit $$status

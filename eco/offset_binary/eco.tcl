@@ -14,7 +14,6 @@ if {![info exists ::env(ECO_STEP)]} {
     exit
 }
 set step $::env(ECO_STEP)
-set diode_count 0
 set prefix eco_ob
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -369,8 +368,18 @@ switch $step {
         set record [read_record $eco_dir/start_record.txt]
         set added [changed_insts $record]
         set units [$block getDbUnitsPerMicron]
-        lassign [$dac getLocation] dac_x dac_y
-        $xor setLocation [expr {$dac_x - [[$xor getMaster] getWidth]}] $dac_y
+        # The XOR sits by the sum's driver, so that the long wire up the DAC
+        # column stays on the register's D pin as in release 1.0. Beside the
+        # register, the router ran that wire 730 um on Metal2 into the XOR's
+        # small input, over the antenna ratio, and a diode there would have
+        # entered the keep-out.
+        set sum_driver ""
+        foreach iterm [$sum_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set sum_driver [$iterm getInst]
+            }
+        }
+        $xor setLocation {*}[$sum_driver getLocation]
         $xor setPlacementStatus PLACED
         # The register stays by its sibling, near the clock leaf they share.
         $new_register setLocation {*}[$sibling getLocation]
@@ -413,6 +422,8 @@ switch $step {
         set_dont_touch [get_nets *]
         unset_dont_touch [get_cells [list *${prefix}_* $::env(ECO_NEW_REGISTER)]]
         unset_dont_touch [get_nets [list *${prefix}_* $::env(ECO_REGISTER_NET)]]
+        # the XOR drives the register's wire alone, as the sum's driver did
+        set_dont_touch [get_nets [$xor_net getName]]
         # The register drives the XOR across the die, which the wire-length
         # bound splits with buffers.
         estimate_parasitics -placement
@@ -472,45 +483,8 @@ switch $step {
         global_route -congestion_report_file $eco_dir/reports/congestion.rpt -allow_congestion
         detailed_route {*}$route_args
 
-        # antennas
-        # A net over its ratio gets a diode beside its driver rather than at
-        # the gate, so that none enters the keep-out of the DAC stage. The
-        # sum net of bit 15 ran 730 um on Metal2 into the XOR's small input
-        # and needed one.
-        for {set round 1} {$round <= 2 && [check_antennas -report_file $eco_dir/reports/antennas_$round.rpt]} {incr round} {
-            set file [open $eco_dir/reports/antennas_$round.rpt]
-            set names [lsort -unique [lmap {line name} [regexp -all -inline -line {^Net: (\S+)$} [read $file]] {set name}]]
-            close $file
-            set diodes {}
-            foreach name $names {
-                set net [$block findNet $name]
-                set driver ""
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set driver [$iterm getInst]
-                    }
-                }
-                if {$driver eq ""} {
-                    error "antenna net $name has no driver cell"
-                }
-                set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_DIODE)] \
-                    "[file dirname [$driver getName]]/${prefix}_diode_[incr diode_count]"]
-                $diode setLocation {*}[$driver getLocation]
-                $diode setPlacementStatus PLACED
-                [$diode findITerm A] connect $net
-                lappend diodes $diode
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                puts "antenna: $name gets [$diode getName] beside [$driver getName]"
-            }
-            legalize $diodes $eco_dir/fillers_removed.txt
-            check_keep_out $diodes
-            global_route -congestion_report_file $eco_dir/reports/congestion.rpt -allow_congestion
-            detailed_route {*}$route_args
-        }
         if {[check_antennas -report_file $eco_dir/reports/antennas.rpt]} {
-            error "antenna violations remain"
+            error "antenna violations on the routed database"
         }
         write_db $eco_dir/route.odb
     }
