@@ -51,7 +51,13 @@ DAC
 
 The DAC samples ``dac_data`` on the rising edge of ``dac_clk``, the forwarded
 core clock. The data are two's complement, and the bus is 0 whenever the
-chip is not transmitting. Each pin is specified into 8 pF, above the output
+chip is not transmitting. From release 1.1, CTRL bit 1 (``OFFSET_BINARY``)
+sends offset binary instead, for a DAC that takes it: bit 15 of every word is
+inverted, so the idle code becomes 0x8000, mid-scale. During ``rst_n`` and a
+memory BIST run the pins show 0x0000 in both formats, which an offset-binary
+DAC takes as negative full scale, and ``rst_n`` clears the bit. The board must
+therefore mute the transmitter before a reset or a BIST run, and the host must
+write ``OFFSET_BINARY`` before ``TX_EN`` or in the same write. Each pin is specified into 8 pF, above the output
 pad's Liberty limit of 2.1 pF but inside its delay tables, as the
 specification explains.
 
@@ -146,7 +152,8 @@ board brings the chip up in this order:
 #. Release ``rst_n`` with ``spi_cs_n`` still high for at least 3 more core
    cycles, and release ``jtag_trst_n`` while ``jtag_tms`` is high.
 #. Over SPI, write TX_MODE, NCO_FREQ and IRQ_EN, keep BB_PERIOD at 1800, then
-   set TX_EN. TX_MODE must be written before the content server sends its
+   set TX_EN, with ``OFFSET_BINARY`` in the same CTRL write where the DAC
+   takes offset binary (release 1.1). TX_MODE must be written before the content server sends its
    first block.
 #. Let the content server send the first super frame's SDC, FAC and MSC blocks.
 #. Start the frame pulses. Transmission begins on the first super-frame pulse.

@@ -232,7 +232,9 @@ The NCO frequency is f = ``NCO_FREQ`` x 86.4 MHz / 2^32, a step of 0.0201 Hz.
 The service range of 0.15 to 26.1 MHz is ``NCO_FREQ`` from 7,456,540 to
 1,297,438,037. The mixer's two 16x16 multipliers are pipelined, and the stages
 from the upconverter input to the DAC pins number at most 13. The DAC word is
-two's complement, rounded and saturated to 16 bits.
+two's complement, rounded and saturated to 16 bits. From release 1.1 CTRL
+bit 1 (``OFFSET_BINARY``) inverts bit 15 of every word ahead of the DAC output
+registers, for a DAC that takes offset binary (:doc:`interface`).
 
 Clocks
 ------

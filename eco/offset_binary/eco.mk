@@ -161,3 +161,17 @@ record-eco: eco-final
 	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D variant=$$variant --record --only $(RECORD_CHECKS) \
 	        --out build/signoff/eco_record_$$variant || status=1; \
 	done; exit $$status
+
+# pictures for the run record: both routed dies, the ECO's new cells
+# highlighted, and the DAC stage at bit 15 with the supply grid
+ECO_DAC_AREA = 2740 1790 2960 2620
+
+eco-pictures:
+	@mkdir -p $(ECO_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_DIR)/final.odb IMAGE_FILE=$(CURDIR)/$(ECO_DIR)/pictures/release_routed.png \
+	    openroad -no_splash -exit $(ECO_SCRIPTS)/image.tcl > $(ECO_DIR)/pictures/release_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(ECO_DIR)/final.odb IMAGE_FILE=$(CURDIR)/$(ECO_DIR)/pictures/eco_routed.png \
+	    IMAGE_MARK=$(CURDIR)/$(ECO_DIR)/added_cells.txt openroad -no_splash -exit $(ECO_SCRIPTS)/image.tcl > $(ECO_DIR)/pictures/eco_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(ECO_DIR)/final.odb IMAGE_FILE=$(CURDIR)/$(ECO_DIR)/pictures/eco_dac_stage.png \
+	    IMAGE_AREA='$(ECO_DAC_AREA)' IMAGE_RESOLUTION=0.4 IMAGE_MARK=$(CURDIR)/$(ECO_DIR)/added_cells.txt \
+	    openroad -no_splash -exit $(ECO_SCRIPTS)/image.tcl > $(ECO_DIR)/pictures/eco_dac_stage.log 2>&1

@@ -271,18 +271,22 @@ switch $step {
         }
 
         # cones from the resynthesized netlist
+        # A cell shared by two cones is made once.
         set counter 0
+        set made [dict create]
         foreach entry $eco_cones {
             lassign $entry register master pins cells
             foreach cell $cells {
                 lassign $cell name cell_master cell_pins
+                if {[dict exists $made $name]} continue
+                dict set made $name 1
                 set inst [odb::dbInst_create $block [$db findMaster $cell_master] \
                     [db_name "[file dirname $name]/${prefix}_[incr counter]"]]
                 foreach {pin leaf} $cell_pins {
                     [$inst findITerm $pin] connect [leaf_net $leaf]
                 }
             }
-            puts "cone of $register: [llength $cells] cells"
+            puts "cone of $register: [llength $cells] cells, [dict size $made] made so far"
         }
 
         # bit 15 of the DAC register

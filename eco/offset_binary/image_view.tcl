@@ -15,11 +15,14 @@ if {[info exists ::env(IMAGE_AREA)]} {
     gui::set_display_controls "Layers/Metal1" visible false
 }
 
-# new cells
+# new cells, one name a line in IMAGE_MARK
 if {[info exists ::env(IMAGE_MARK)]} {
-    foreach pattern $::env(IMAGE_MARK) {
-        select -type Inst -name $pattern -highlight 0
+    set file [open $::env(IMAGE_MARK)]
+    foreach line [split [read -nonewline $file] \n] {
+        set name [lindex $line 0]
+        select -type Inst -name "^[regsub -all {[][$.*+?()\\^|{}]} $name {\\&}]\$" -highlight 0
     }
+    close $file
 }
 
 set block [ord::get_db_block]
