@@ -32,24 +32,8 @@ except = [
     "u_core/u_spi_regs/_1282_", "u_core/u_spi_regs/_1285_", "u_core/u_spi_regs/_1280_",
     "u_core/u_spi_regs/_1281_", "u_core/u_spi_regs/_1279_", "u_core/u_spi_regs/_1284_",
     "u_core/u_spi_regs/_1283_",
-    # fillers under the new cells (eco/offset_binary/eco.tcl, step place)
-    "FILLER_344_2761", "FILLER_344_2753", "FILLER_334_2742", "FILLER_333_2763", "FILLER_332_2840",
-    "FILLER_332_2733", "FILLER_332_2725", "FILLER_330_2718", "FILLER_329_2742", "FILLER_329_2717",
-    "FILLER_329_2715", "FILLER_329_2711", "FILLER_328_2717", "FILLER_327_2735", "FILLER_327_2641",
-    "FILLER_327_2633", "FILLER_327_2625", "FILLER_326_2761", "FILLER_326_2753", "FILLER_326_2719",
-    "FILLER_325_2682", "FILLER_324_2981", "FILLER_324_2973", "FILLER_324_2965", "FILLER_324_2852",
-    "FILLER_324_2844", "FILLER_324_2807", "FILLER_324_2799", "FILLER_324_2791", "FILLER_324_2768",
-    "FILLER_324_2760", "FILLER_324_2752", "FILLER_324_2744", "FILLER_324_2736", "FILLER_324_2728",
-    "FILLER_324_2720", "FILLER_324_2688", "FILLER_324_2680", "FILLER_324_2672", "FILLER_323_2909",
-    "FILLER_323_2869", "FILLER_323_2819", "FILLER_323_2811", "FILLER_323_2771", "FILLER_323_2767",
-    "FILLER_323_2722", "FILLER_322_2787", "FILLER_321_3133", "FILLER_321_3125", "FILLER_321_2997",
-    "FILLER_320_3258", "FILLER_320_2884", "FILLER_320_2770", "FILLER_320_2766", "FILLER_320_2758",
-    "FILLER_319_2772", "FILLER_319_2720", "FILLER_319_2712", "FILLER_317_2777", "FILLER_317_2712",
-    "FILLER_317_2704", "FILLER_314_3797", "FILLER_314_3793", "FILLER_314_3785", "FILLER_314_2806",
-    "FILLER_314_2798", "FILLER_314_2759", "FILLER_313_2634", "FILLER_313_2632", "FILLER_311_2753",
-    "FILLER_309_4275", "FILLER_309_4273", "FILLER_309_4265", "FILLER_309_4257", "FILLER_300_5180",
 ]
-reason = "the ECO adds the CTRL register on the clock leaf of CTRL bit 0, removes the old read-back cone of rd_hold[1] that its new cone replaces, and removes the fillers under its new cells; no other start cell moves or goes"
+reason = "the ECO adds the CTRL register on the clock leaf of CTRL bit 0 and removes the old read-back cone of rd_hold[1] that its new cone replaces; no other start cell moves or goes"
 
 # corners: kit cells plus the pad library at the matching core supply
 

@@ -71,7 +71,7 @@ ECO_ENV = ECO_DIR=$(CURDIR)/$(ECO_DIR) ECO_START=$(CURDIR)/$(FLOW_DIR)/final.odb
           ECO_REGISTER_NET=u_core/cfg_offset_binary \
           ECO_DAC_REGISTER='u_core/u_upconv/dac_data[15]$$_DFF_PN0_' \
           ECO_KEEP_OUT_CELLS='u_core/u_upconv/dac_data* dac_data_delay_* dac_pad_driver_* dac_clk_buf_*' \
-          ECO_KEEP_OUT_COUNT=46 ECO_KEEP_OUT_MARGIN=10
+          ECO_KEEP_OUT_COUNT=46 ECO_KEEP_OUT_MARGIN=10 ECO_MAX_FANOUT=8
 eco_run = $(ECO_ENV) ECO_STEPS="$(or $(2),$(1))" $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco_$(1) \
           FLOW_DIR=$(CURDIR)/$(FLOW_DIR) > $(ECO_DIR)/$(1).log 2>&1 || { tail -20 $(ECO_DIR)/$(1).log; false; }
 

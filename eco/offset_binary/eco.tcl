@@ -365,6 +365,49 @@ switch $step {
         close $chains
         puts "scan: [$new_register getName] between [$sibling getName] and $next_name on chain $chain"
 
+        # fanout
+        # A net of the start that the new cells load beyond the fanout limit
+        # hands the new loads to a buffer of their own, so that its old
+        # loads keep their wires. Clock nets keep their sinks.
+        set record [read_record $eco_dir/start_record.txt]
+        set limit $::env(ECO_MAX_FANOUT)
+        set fanout_count 0
+        set candidates {}
+        foreach inst [changed_insts $record] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"
+                        && $net ne [pin_net $sibling CLK] && [dict exists $record net,[$net getName]]
+                        && $net ni $candidates} {
+                    lappend candidates $net
+                }
+            }
+        }
+        foreach net $candidates {
+            set loads {}
+            set new_loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                    if {![dict exists $record inst,[[$iterm getInst] getName]]} {
+                        lappend new_loads $iterm
+                    }
+                }
+            }
+            if {[llength $loads] <= $limit} continue
+            set hier [file dirname [[[lindex $new_loads 0] getInst] getName]]
+            set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "$hier/${prefix}_fanout_[incr fanout_count]"]
+            set out [odb::dbNet_create $block "$hier/${prefix}_fanout_${fanout_count}_x"]
+            $out setSigType [$net getSigType]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $out
+            foreach iterm $new_loads {
+                $iterm disconnect
+                $iterm connect $out
+            }
+            puts "fanout: [$net getName] had [llength $loads] loads, [llength $new_loads] new ones moved behind [$buffer getName]"
+        }
+
         # start places
         # A new cell starts at the mean of the placed cells on its nets, the
         # clock aside, and outside the keep-out round the DAC stage, but for
