@@ -61,4 +61,7 @@ at its cause before the run recorded below.
   every mode and corner: ``req_addr[0]`` and ``req_addr[1]`` (10 loads with
   the new cones) and the reset buffer of the SPI registers (9). Start nets
   that the new cells load beyond the limit now hand the new loads to a
-  buffer of their own.
+  buffer of their own. In the next run the reset buffer still drove 9, the
+  new buffer taking the place of the new load, so a net whose old loads fill
+  it takes the buffer on the net ahead of its own driving buffer (the reset
+  and the scan enable of the new register).

@@ -35,6 +35,32 @@ except = [
 ]
 reason = "the ECO adds the CTRL register on the clock leaf of CTRL bit 0 and removes the old read-back cone of rd_hold[1] that its new cone replaces; no other start cell moves or goes"
 
+# The ECO's own targets, from the run record: the new register, its cone and
+# the read-back cone (48 cells), the XOR, and seven buffers for long nets and
+# fanout are added; the old read-back logic (10 cells) goes; no start cell
+# moves or changes size; the 90 nets that the ECO unroutes and 54 that the
+# router moves round them are routed again.
+
+[[goal]]
+figure = "cells_added"
+max = 56
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 144
+
 # corners: kit cells plus the pad library at the matching core supply
 
 [[corner]]

@@ -395,17 +395,40 @@ switch $step {
                 }
             }
             if {[llength $loads] <= $limit} continue
+
+            # A net whose old loads fill it already takes the buffer on the
+            # net ahead of its own driving buffer.
+            set source $net
+            if {[llength $loads] - [llength $new_loads] >= $limit} {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                    error "[$net getName] is full and has no driving buffer"
+                }
+                set source [pin_net $driver A]
+                set upstream 0
+                foreach iterm [$source getITerms] {
+                    incr upstream [$iterm isInputSignal]
+                }
+                if {$upstream >= $limit} {
+                    error "[$net getName] is full, and so is [$source getName] ahead of it"
+                }
+            }
             set hier [file dirname [[[lindex $new_loads 0] getInst] getName]]
             set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "$hier/${prefix}_fanout_[incr fanout_count]"]
             set out [odb::dbNet_create $block "$hier/${prefix}_fanout_${fanout_count}_x"]
             $out setSigType [$net getSigType]
-            [$buffer findITerm A] connect $net
+            [$buffer findITerm A] connect $source
             [$buffer findITerm X] connect $out
             foreach iterm $new_loads {
                 $iterm disconnect
                 $iterm connect $out
             }
-            puts "fanout: [$net getName] had [llength $loads] loads, [llength $new_loads] new ones moved behind [$buffer getName]"
+            puts "fanout: [$net getName] had [llength $loads] loads, [llength $new_loads] new ones moved behind [$buffer getName] on [$source getName]"
         }
 
         # start places
