@@ -255,6 +255,13 @@ other checks at 14 jobs, and 49 s and 54 s by ``make bench`` on the idle
 machine afterwards: over the 40 s of the plan (``runs/release-1.0.rst``).
 The mutant and coverage figures there were the same.
 
+The bench of the offset-binary ECO (release 1.1) chains the ``format`` test
+onto the ``jtag`` run, which adds about 2.2 s. In the ECO's sign-off run of
+commit 6d117c2, with the two variants side by side at seven jobs each, the
+twelve runs took 65 s (variant func), and the main bench alone caught 29 of
+30 and 19 of 20 mutants, the survivors being those of release 1.0
+(``runs/eco-offset-binary.rst``).
+
 Some mutants are caught by one run alone. A wrong bit in the clear value of
 a CIC integrator changes the output only where the integrators carry bits
 below the alignment of ``BB_PERIOD`` 32, so only ``config_b5`` sees it. The

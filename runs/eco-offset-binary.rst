@@ -65,3 +65,150 @@ at its cause before the run recorded below.
   new buffer taking the place of the new load, so a net whose old loads fill
   it takes the buffer on the net ahead of its own driving buffer (the reset
   and the scan enable of the new register).
+
+The run recorded here
+---------------------
+
+The ECO's steps ran with ``make eco-final`` at commit 6d117c2 (eight
+threads) on release 1.0's database in the build folder of the clean-checkout
+release run of commit fa7c56a, whose stages ``make`` found unchanged. The
+whole sign-off of both variants then ran by hand, side by side at seven jobs
+each, with ``--record`` (not ``--release``)::
+
+    signoff run signoff/barberry_exc_offset_binary.toml -j 7 -D variant=func --record --out build/signoff/eco_func
+    signoff run signoff/barberry_exc_offset_binary.toml -j 7 -D variant=shift --record --out build/signoff/eco_shift
+
+The verdict of variant func, after 81 minutes::
+
+    SIGNOFF PASS barberry_exc_offset_binary-func: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Variant shift: SHIFT_VERDICT
+
+The power and IR runs of capture and BIST at the slow corner and of func and
+shift at the typical corner ran as in ``make signoff-eco``, each 2 of 2.
+The project checks ran on the ECO's database with the parasitics of variant
+shift, which sign-off extracts from the same layout as those of func:
+``measure`` 17 passed, ``scan-sim`` 8 passed, ``xcheck-netlist`` 6 passed,
+``bist-sim`` 2 passed, ``dac-timing`` 65 passed, ``fill-timing`` 8 passed,
+each with 0 failed, and ``eco-dac-stage`` 78 passed, 1 failed (below).
+``make handoff ECO=offset_binary`` wrote 15 of 15 views, and ``make pinout
+ECO=offset_binary`` found the pinout equal to ``doc/pinout.rst`` but for its
+source line.
+
+Not run: ``make signoff-eco`` as one command in a clean checkout, and the
+variants with ``--release``. A ``--release`` run of variant func was started
+after the recorded run; its outcome is in the README if it ended before this
+record was written.
+
+What changed in the database
+----------------------------
+
+Figures of sign-off ``frozen`` and ``size`` against release 1.0's final
+database and synthesis:
+
+============================ ================ ==================
+figure                       release 1.0      ECO (release 1.1)
+============================ ================ ==================
+cells added                                   56
+cells removed                                 10
+cells moved, cells resized                    0, 0
+nets routed again                             144 (90 unrouted by the ECO, 54 moved by the router)
+synthesized cells            62,481           62,505
+registers                    5,756            5,757
+placed cells                 65,265           65,311
+cell area                    962,575 um2      963,071 um2 (+495)
+utilization                  54.06%           54.07%
+wire length                  3,375,252 um     3,379,229 um (+0.12%)
+vias                         427,768          428,123
+timed endpoints              50,497           50,507
+============================ ================ ==================
+
+The 56 cells: the new register (``sg13g2_sdfrbpq_1``), 47 cells of the two
+cones, the XOR, three buffers that the resizer put on the new register's
+1.2 mm net to the XOR, and four fanout buffers (``req_addr[0]``,
+``req_addr[1]``, and the reset and scan enable of the new register). The
+goals of the configuration hold the ECO to these counts.
+
+Setup and hold
+--------------
+
+Worst slack of each mode and corner, sign-off ``slack`` of variant func in
+the release run of commit fa7c56a and in the ECO's run:
+
+======== ====== ============ ============ ============ ============
+mode     corner setup 1.0    setup 1.1    hold 1.0     hold 1.1
+======== ====== ============ ============ ============ ============
+func     slow   +0.474       +0.474       +0.315       +0.315
+func     typ    +1.676       +1.676       +0.186       +0.186
+func     fast   +2.348       +2.348       +0.103       +0.103
+shift    slow   +1.019       +1.019       +0.324       +0.324
+shift    typ    +3.249       +3.241       +0.192       +0.192
+shift    fast   +3.801       +3.796       +0.101       +0.101
+capture  slow   +0.768       +0.768       +0.323       +0.324
+capture  typ    +3.267       +3.267       +0.186       +0.187
+capture  fast   +4.294       +4.289       +0.060       +0.060
+bist     slow   +0.474       +0.474       +0.315       +0.315
+bist     typ    +1.676       +1.676       +0.186       +0.186
+bist     fast   +2.348       +2.348       +0.103       +0.103
+======== ====== ============ ============ ============ ============
+
+Setup moves by at most 8 ps (shift and capture at the typical and fast
+corners, on scan paths of the SPI registers) and hold by at most 1 ps; the
+worst figures over every mode and corner, +0.474 ns setup at
+``dac_data[15]`` and +0.060 ns hold in capture, are release 1.0's.
+
+The DAC stage
+-------------
+
+``make dac-timing`` on the ECO's database gives setup 0.434 ns at the slow
+corner and hold 0.292 ns at the fast one, and the bus changes 1.244 to
+3.303 ns (slow) and 0.332 to 1.397 ns (fast) after ``dac_clk``, as in
+release 1.0. ``make eco-dac-stage`` compared 75 nets of the stage and the
+clock arrival of each DAC register::
+
+    FAIL clknet_0_u_core\/gclk\[2\]_regs (clock branch) was rerouted
+    wires: 75 nets of the DAC stage compared
+    PASS slow: DAC register clock arrivals within 0.4 ps of release 1.0
+    PASS fast: DAC register clock arrivals within 0.2 ps of release 1.0
+    PASS slow: dac-timing figures within 1.0 ps of release 1.0
+    PASS fast: dac-timing figures within 1.0 ps of release 1.0
+    78 passed, 1 failed
+
+Every data net from the DAC registers through the delay cells and pad
+drivers to the pads, and every net of the ``dac_clk`` branch, keeps its
+wires. The one net that moved is the root net of the clock group that holds
+the DAC registers (and the SPI registers), which the detailed router moved
+while it cleared its violations round the new wires; the DAC registers'
+clock arrivals moved by 0.4 ps at most. The check is stricter than the work
+order, which asks for the data nets and the ``dac_clk`` branch, and it stays
+failed, with a row in ``signoff/pending``. Not tried: holding that net's
+wires through detailed routing.
+
+Power and IR drop
+-----------------
+
+Slow corner unless marked, VDD, with the core rail (without the pads):
+
+POWER_TABLE
+
+Capture draws 4.4 mW more than in release 1.0, all of it in the pads: its
+workload is two core cycles, and the pads' share follows the DAC bits that
+toggle in them. The core rail and the IR drop are those of release 1.0.
+This was read from the figures, not traced further.
+
+Bench
+-----
+
+The bench patch chains the new test ``format`` onto the ``jtag`` run
+(``+test=jtag,format``), since the bench may have at most 12 runs. It adds
+about 2.2 s: the twelve runs took 65 s (func) and SHIFT_BENCH s (shift) in
+this run, at seven jobs beside the other variant, against 48 and 45 s in the
+release run of release 1.0. Coverage with both benches 99.5% of lines and
+99.4% of branches; mutants 29 of 30 and 19 of 20 by the main bench alone,
+the survivors being those of release 1.0. Mutants made by hand in the new
+logic (the XOR dropped or moved to bit 14, the idle zeros not inverted, the
+bit not reset, read-back bit 1 missing or swapped, the bit written from
+``wr_data[0]`` or ``[2]`` or by any register write, the DAC register reset
+to the bit, the format applied one edge early or two late) each failed the
+``jtag,format`` run alone, and each RTL mutant failed the ``spi_regs`` or
+``upconv`` unit test; the last two were not run against the unit tests.

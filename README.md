@@ -22,10 +22,58 @@ every project check passes. `make handoff` built all 15 views from that
 database. `signoff/pending` is empty. The flow repeated the database of
 commit 23f9a7e byte for byte, stage by stage.
 
-The commits after fa7c56a change only this README, `doc/`, `runs/` (not
-`runs/signoff.csv`) and the pinout header's source line in
-`scripts/handoff/handoff.mk`. No flow stage hashes or reads them, and none
-is among the inputs that sign-off's report lists with their hashes.
+The commits after fa7c56a leave `rtl/`, `tb/`, `model/`, `tests/units/`,
+`flow/`, `design.json` and `signoff/barberry_exc.toml` as they were, so
+`make signoff` still rebuilds release 1.0's database and runs its sign-off:
+the 51 inputs that the release run's report lists with their hashes (RTL,
+bench, SDC, design file, netlist, database and GDS) were hashed again after
+the ECO's commits and none differs. They add the offset-binary ECO below
+(`eco/offset_binary/`, `signoff/barberry_exc_offset_binary.toml`), its rows
+in `runs/signoff.csv` beside release 1.0's unchanged ones, two CI steps and
+a bad-input case, and hand-off options for the ECO.
+
+### Release 1.1, the offset-binary ECO: not yet released
+
+Release 1.1 adds CTRL bit 1, `OFFSET_BINARY`, which sends every DAC sample
+with bit 15 inverted for a DAC that takes offset binary (the interface
+chapter). It is made as a functional ECO on release 1.0's routed database,
+whose RTL and flow stay frozen: the RTL, model, unit-test and bench changes
+are patches in `eco/offset_binary/` that make applies to a copy, the copy
+is synthesized by the flow's own synthesis, and the ECO's Tcl steps copy
+the new register's cone and the changed read-back cone from that netlist,
+put one XOR ahead of `dac_data[15]`'s register, stitch the new scan flop
+into chain 5 and route the changes incrementally (`runs/eco-offset-binary.rst`).
+
+**Status.** On release 1.0's database in the build folder of its
+clean-checkout release run, `make eco-final` built the ECO (56 cells added,
+10 removed, none moved or resized, 144 nets routed again, 0 router and 0
+antenna violations), and the whole sign-off of
+`barberry_exc_offset_binary` ended in **SIGNOFF PASS** for variant func (30
+passed) SHIFT_README; the power and IR runs and the six project checks on the
+ECO's database pass, `make handoff ECO=offset_binary` writes all 15 views
+and the pinout is unchanged. Setup and hold of every mode and corner are
+release 1.0's within 8 ps and 1 ps, and the DAC margins are release 1.0's
+(0.434 ns setup, 0.292 ns hold). Those runs used `--record`, not
+`--release`. Release 1.1 is **not declared**: the ECO's sign-off has not yet
+run with the release bars as one `make signoff-eco SIGNOFF_FLAGS=--release`
+in a clean checkout, and `make eco-dac-stage` fails on one clock net (below
+and in `signoff/pending`). All figures of the ECO come from the run of
+commit 6d117c2's steps and configuration recorded in
+`runs/eco-offset-binary.rst`.
+
+| figure | release 1.0 (commit fa7c56a) | ECO, release 1.1 candidate (run of commit 6d117c2) |
+|---|---|---|
+| sign-off verdicts | SIGNOFF PASS, func and shift, `--release` | SIGNOFF PASS func SHIFT_TABLE, `--record` |
+| setup, hold (worst) | +0.474 ns, +0.060 ns | +0.474 ns, +0.060 ns |
+| DAC margins (slow setup, fast hold) | 0.434 ns, 0.292 ns | 0.434 ns, 0.292 ns |
+| cells added, removed, moved, resized | - | 56, 10, 0, 0 (goals 56, 10, 0, 0) |
+| nets routed again | - | 144 (goal 144) |
+| cell area, wire length | 962,575 um2, 3,375,252 um | 963,071 um2, 3,379,229 um |
+| power and IR, slow corner | func 86.0 mW 0.59%, capture 89.6 mW 0.75%, BIST 81.7 mW 0.73% | func 86.0 mW 0.59%, capture 94.0 mW 0.75%, BIST 81.7 mW 0.73% |
+| scan chains, groups | 701 to 713, groups within 1.64% | 701 to 713 (chain 5 713), groups within 1.64%; shift simulation 8 of 8 |
+| mutants, main bench alone | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| bench runs' time | 48 s, 45 s | 65 s, SHIFT_BENCH s (beside the other variant) |
+| DAC stage against release 1.0 | - | data nets and `dac_clk` branch unchanged; register clock arrivals within 0.4 ps; the group-2 clock root net rerouted (fails `make eco-dac-stage`) |
 
 ## Targets and results
 
@@ -91,6 +139,12 @@ does not contain. `bash .ci/run` installs the Debian packages that it uses.
 | `make pinout` | `doc/pinout.rst` from the routed database |
 | `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing`, `make fill-timing` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins, timing with the fill) |
 | `make mutant-proofs` | the unit proof for a mutant that no port can see, and two broken mutations that it must reject |
+| `make eco-final` | the offset-binary ECO of release 1.1: the patches of `eco/offset_binary/` applied to a copy in `build/eco/offset_binary/src`, its synthesis, and the steps `cones`, `edit`, `place`, `route` and `final` on release 1.0's `final.odb`, each rerun only when its inputs' contents change |
+| `make eco-units`, `make eco-bench`, `make eco-mutants` | the patched `spi_regs` and `upconv` unit tests, and `signoff run signoff/barberry_exc_offset_binary.toml --only lock,design,bench` (with coverage and mutants) on the patched copy |
+| `make signoff-eco` | the ECO's database, then both variants of `barberry_exc_offset_binary`, its power and IR runs, the project checks on the ECO's database and `make eco-dac-stage`; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make eco-dac-stage` | the DAC stage of the ECO against release 1.0: wires of every data net and clock branch, DAC register clock arrivals and `make dac-timing` figures within 10 ps |
+| `make record-eco`, `make eco-pictures` | the ECO's rows of `runs/signoff.csv`; pictures of both routed dies and of the DAC stage |
+| `make handoff ECO=offset_binary`, `make pinout ECO=offset_binary` | the hand-off views of the ECO's database in `build/eco/offset_binary/handoff`; its pinout, compared with `doc/pinout.rst` |
 
 `build/` holds every result and is not part of the repository. On the build machine (15
 cores, 48 GB) `bash .ci/run` took 20 minutes from a clean clone of commit
@@ -126,7 +180,17 @@ review row P9).
 
 ## Open items and weaknesses
 
-Nothing is pending. These weaknesses are known and written down:
+`signoff/pending` holds one row, for the offset-binary ECO:
+`make eco-dac-stage` finds the root net of the clock group that holds the DAC
+registers rerouted by the ECO's detailed router. The DAC data nets and the
+`dac_clk` branch keep their wires, the DAC registers' clock arrivals move by
+0.4 ps at most and the DAC timing at the pins by 1 ps at most, but the
+check, which compares every clock net from the gate to the DAC registers,
+fails. Holding that net's wires through the ECO's detailed routing was not
+tried. Also open for release 1.1: the `--release` run of both ECO variants
+and `make signoff-eco` in a clean checkout.
+
+These weaknesses are known and written down:
 
 - `make fill-timing` extracts the fill as grounded metal, an upper bound on
   the floating fill, and leaves out the Activ and GatPoly fill. Its worst
@@ -150,3 +214,11 @@ Nothing is pending. These weaknesses are known and written down:
   interleaver's `write_start`, which `make mutant-proofs` shows cannot act.
 - The cell count is about twice the plan's first estimate; the IFFT and the
   upconverter are the largest units.
+- With the ECO's `format` test the bench's runs take 65 s (ECO variant func,
+  beside the other variant), further over the 40 s of the plan.
+- The ECO's frozen exceptions name the ten removed cells of `rd_hold[1]`'s
+  old cone by their synthesized names; a change of the ECO that removes
+  other cells must list them again.
+- The capture workload draws 4.4 mW more on the pads with the ECO (94.0 against
+  89.6 mW); the core rail and IR drop are unchanged. Its cause was not traced
+  beyond the pads' share.
