@@ -82,10 +82,17 @@ The verdict of variant func, after 81 minutes::
 
     SIGNOFF PASS barberry_exc_offset_binary-func: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Variant shift: SHIFT_VERDICT
+Variant shift: the out-of-memory killer stopped its run after about 45
+minutes, when it held 17 GB beside variant func, the capture and BIST power
+runs and the project checks. By then 20 checks had passed (lock, design,
+size, structure, equiv, frozen, antenna, placement, bench, parasitics,
+electrical, slack, corners, crossings, grid, power, constrained, clocks,
+exceptions, sdc, coverage, routing) and none had failed. It was started
+again alone beside the ``--release`` run of variant func: SHIFT_VERDICT
 
 The power and IR runs of capture and BIST at the slow corner and of func and
-shift at the typical corner ran as in ``make signoff-eco``, each 2 of 2.
+shift at the typical corner ran as in ``make signoff-eco``, two at a time,
+each 2 of 2.
 The project checks ran on the ECO's database with the parasitics of variant
 shift, which sign-off extracts from the same layout as those of func:
 ``measure`` 17 passed, ``scan-sim`` 8 passed, ``xcheck-netlist`` 6 passed,
