@@ -82,9 +82,9 @@ The verdict of variant func, after 81 minutes::
 
     SIGNOFF PASS barberry_exc_offset_binary-func: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Variant shift: the out-of-memory killer stopped its run after about 45
-minutes, when it held 17 GB beside variant func, the capture and BIST power
-runs and the project checks. By then 20 checks had passed (lock, design,
+Variant shift: the out-of-memory killer stopped its run about an hour in,
+when it held 17 GB beside variant func, the capture and BIST power runs and
+the project checks. By then 22 checks had passed (lock, design,
 size, structure, equiv, frozen, antenna, placement, bench, parasitics,
 electrical, slack, corners, crossings, grid, power, constrained, clocks,
 exceptions, sdc, coverage, routing) and none had failed. It was started
@@ -196,7 +196,16 @@ Power and IR drop
 
 Slow corner unless marked, VDD, with the core rail (without the pads):
 
-POWER_TABLE
+================ ============================ ============================
+run              release 1.0                  ECO
+================ ============================ ============================
+func             86.0 mW (53.5), 0.59%        86.0 mW (53.5), 0.59%
+shift            38.0 mW (22.8), 0.23%        SHIFT_POWER
+capture          89.6 mW (73.3), 0.75%        94.0 mW (73.3), 0.75%
+BIST             81.7 mW (74.4), 0.73%        81.7 mW (74.4), 0.73%
+func, typical    106.5 mW (66.9), 0.59%       106.5 mW (66.9), 0.59%
+shift, typical   45.9 mW (27.5), 0.22%        45.9 mW (27.5), 0.22%
+================ ============================ ============================
 
 Capture draws 4.4 mW more than in release 1.0, all of it in the pads: its
 workload is two core cycles, and the pads' share follows the DAC bits that
@@ -219,3 +228,23 @@ bit not reset, read-back bit 1 missing or swapped, the bit written from
 to the bit, the format applied one edge early or two late) each failed the
 ``jtag,format`` run alone, and each RTL mutant failed the ``spi_regs`` or
 ``upconv`` unit test; the last two were not run against the unit tests.
+
+Pictures
+--------
+
+``make eco-pictures`` draws release 1.0's routed die
+(``release-1.0-routed.png``), the ECO's with a cross on each new cell
+(``eco-offset-binary-routed.png``: the cones at the SPI registers in the
+middle of the die, the buffers towards the east edge and the XOR at the DAC
+column), and the DAC column from ``dac_data[8]`` to ``dac_data[15]`` with
+the supply grid and the signal wires (``eco-offset-binary-dac-stage.png``,
+the XOR crossed near its foot).
+
+.. image:: release-1.0-routed.png
+   :width: 45%
+
+.. image:: eco-offset-binary-routed.png
+   :width: 45%
+
+.. image:: eco-offset-binary-dac-stage.png
+   :width: 30%

@@ -19,7 +19,7 @@ after 235 minutes (`runs/release-1.0.rst`): both sign-off variants,
 release bars (nothing pending, the main bench alone over the mutant bars),
 the power and IR runs of capture, BIST and the typical corner pass, and
 every project check passes. `make handoff` built all 15 views from that
-database. `signoff/pending` is empty. The flow repeated the database of
+database. `signoff/pending` was empty at that commit. The flow repeated the database of
 commit 23f9a7e byte for byte, stage by stage.
 
 The commits after fa7c56a leave `rtl/`, `tb/`, `model/`, `tests/units/`,
@@ -74,6 +74,12 @@ commit 6d117c2's steps and configuration recorded in
 | mutants, main bench alone | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | bench runs' time | 48 s, 45 s | 65 s, SHIFT_BENCH s (beside the other variant) |
 | DAC stage against release 1.0 | - | data nets and `dac_clk` branch unchanged; register clock arrivals within 0.4 ps; the group-2 clock root net rerouted (fails `make eco-dac-stage`) |
+
+Routed release 1.0 (left) and the ECO with its new cells crossed (right),
+drawn by `make eco-pictures`; `runs/eco-offset-binary-dac-stage.png` shows
+the DAC stage with the supply grid and the XOR by the sum's driver.
+
+<img src="runs/release-1.0-routed.png" width="49%"> <img src="runs/eco-offset-binary-routed.png" width="49%">
 
 ## Targets and results
 
