@@ -88,7 +88,14 @@ the project checks. By then 22 checks had passed (lock, design,
 size, structure, equiv, frozen, antenna, placement, bench, parasitics,
 electrical, slack, corners, crossings, grid, power, constrained, clocks,
 exceptions, sdc, coverage, routing) and none had failed. It was started
-again alone beside the ``--release`` run of variant func: SHIFT_VERDICT
+again beside the ``--release`` run of variant func, and stopped by hand
+after 31 minutes, with 16 checks passed and none failed, when the two runs
+left 1 GB of memory free and neither could end before this record was
+written. Variant shift has no verdict in this session. Between the two runs
+every check but ``macros``, ``gatesim``, ``rtl``, ``mutants``, ``ir``,
+``drc`` and ``lvs`` passed for it; those read the same netlist, database
+and GDS as variant func, whose run passed them, but the shift variant's own
+runs of them were not made.
 
 The power and IR runs of capture and BIST at the slow corner and of func and
 shift at the typical corner ran as in ``make signoff-eco``, two at a time,
@@ -101,6 +108,11 @@ each with 0 failed, and ``eco-dac-stage`` 78 passed, 1 failed (below).
 ``make handoff ECO=offset_binary`` wrote 15 of 15 views, and ``make pinout
 ECO=offset_binary`` found the pinout equal to ``doc/pinout.rst`` but for its
 source line.
+
+``runs/signoff.csv`` took the 24 recorded figures of
+``barberry_exc_offset_binary-func`` from this run; the rows of
+``barberry_exc-func`` and ``barberry_exc-shift`` are unchanged, and variant
+shift of the ECO has no rows yet.
 
 Not run: ``make signoff-eco`` as one command in a clean checkout, and the
 variants with ``--release``. A ``--release`` run of variant func was started
@@ -200,7 +212,7 @@ Slow corner unless marked, VDD, with the core rail (without the pads):
 run              release 1.0                  ECO
 ================ ============================ ============================
 func             86.0 mW (53.5), 0.59%        86.0 mW (53.5), 0.59%
-shift            38.0 mW (22.8), 0.23%        SHIFT_POWER
+shift            38.0 mW (22.8), 0.23%        not recorded (power 6 of 6 passed in the stopped run)
 capture          89.6 mW (73.3), 0.75%        94.0 mW (73.3), 0.75%
 BIST             81.7 mW (74.4), 0.73%        81.7 mW (74.4), 0.73%
 func, typical    106.5 mW (66.9), 0.59%       106.5 mW (66.9), 0.59%
@@ -217,8 +229,8 @@ Bench
 
 The bench patch chains the new test ``format`` onto the ``jtag`` run
 (``+test=jtag,format``), since the bench may have at most 12 runs. It adds
-about 2.2 s: the twelve runs took 65 s (func) and SHIFT_BENCH s (shift) in
-this run, at seven jobs beside the other variant, against 48 and 45 s in the
+about 2.2 s: the twelve runs took 65 s (func) in this run, at seven jobs
+beside the other variant, against 48 and 45 s in the
 release run of release 1.0. Coverage with both benches 99.5% of lines and
 99.4% of branches; mutants 29 of 30 and 19 of 20 by the main bench alone,
 the survivors being those of release 1.0. Mutants made by hand in the new

@@ -49,7 +49,9 @@ clean-checkout release run, `make eco-final` built the ECO (56 cells added,
 10 removed, none moved or resized, 144 nets routed again, 0 router and 0
 antenna violations), and the whole sign-off of
 `barberry_exc_offset_binary` ended in **SIGNOFF PASS** for variant func (30
-passed) SHIFT_README; the power and IR runs and the six project checks on the
+passed), while both runs of variant shift were stopped (one by the
+out-of-memory killer, one by hand) with 22 and 16 checks passed and none
+failed; the power and IR runs and the six project checks on the
 ECO's database pass, `make handoff ECO=offset_binary` writes all 15 views
 and the pinout is unchanged. Setup and hold of every mode and corner are
 release 1.0's within 8 ps and 1 ps, and the DAC margins are release 1.0's
@@ -63,7 +65,7 @@ commit 6d117c2's steps and configuration recorded in
 
 | figure | release 1.0 (commit fa7c56a) | ECO, release 1.1 candidate (run of commit 6d117c2) |
 |---|---|---|
-| sign-off verdicts | SIGNOFF PASS, func and shift, `--release` | SIGNOFF PASS func SHIFT_TABLE, `--record` |
+| sign-off verdicts | SIGNOFF PASS, func and shift, `--release` | SIGNOFF PASS func, `--record`; shift not ended (no check failed) |
 | setup, hold (worst) | +0.474 ns, +0.060 ns | +0.474 ns, +0.060 ns |
 | DAC margins (slow setup, fast hold) | 0.434 ns, 0.292 ns | 0.434 ns, 0.292 ns |
 | cells added, removed, moved, resized | - | 56, 10, 0, 0 (goals 56, 10, 0, 0) |
@@ -72,7 +74,7 @@ commit 6d117c2's steps and configuration recorded in
 | power and IR, slow corner | func 86.0 mW 0.59%, capture 89.6 mW 0.75%, BIST 81.7 mW 0.73% | func 86.0 mW 0.59%, capture 94.0 mW 0.75%, BIST 81.7 mW 0.73% |
 | scan chains, groups | 701 to 713, groups within 1.64% | 701 to 713 (chain 5 713), groups within 1.64%; shift simulation 8 of 8 |
 | mutants, main bench alone | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| bench runs' time | 48 s, 45 s | 65 s, SHIFT_BENCH s (beside the other variant) |
+| bench runs' time | 48 s, 45 s | 65 s (func, beside the other variant) |
 | DAC stage against release 1.0 | - | data nets and `dac_clk` branch unchanged; register clock arrivals within 0.4 ps; the group-2 clock root net rerouted (fails `make eco-dac-stage`) |
 
 Routed release 1.0 (left) and the ECO with its new cells crossed (right),
