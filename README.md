@@ -157,7 +157,9 @@ does not contain. `bash .ci/run` installs the Debian packages that it uses.
 `build/` holds every result and is not part of the repository. On the build machine (15
 cores, 48 GB) `bash .ci/run` took 20 minutes from a clean clone of commit
 85fdbf7 with an empty HOME and ended with `20 passed, 0 failed` (15 minutes
-at commit f76a3bd). In the
+at commit f76a3bd). The two CI steps of the ECO that came later (`make
+eco-units eco-bench`) passed in a clean clone of commit a75ddbc
+with an empty HOME; the whole `bash .ci/run` was not repeated after them. In the
 release run of commit fa7c56a, `make signoff` from an empty build folder
 took 235 minutes: the flow from synthesis to the GDS 62 minutes at eight
 threads, the variants func and shift 53 minutes each, the four power runs
