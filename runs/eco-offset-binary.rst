@@ -114,10 +114,20 @@ source line.
 ``barberry_exc-func`` and ``barberry_exc-shift`` are unchanged, and variant
 shift of the ECO has no rows yet.
 
-Not run: ``make signoff-eco`` as one command in a clean checkout, and the
-variants with ``--release``. A ``--release`` run of variant func was started
-after the recorded run; its outcome is in the README if it ended before this
-record was written.
+After the recorded run, variant func ran again with the release bars on the
+same database (``signoff run signoff/barberry_exc_offset_binary.toml -j 10
+-D variant=func --release --out build/signoff/eco_release_func``), and
+ended after 71 minutes with::
+
+    SIGNOFF PASS barberry_exc_offset_binary-func: 31 passed; not applicable: rebuilt, levels, faults
+
+Its report has ``release: true``: the record check passed 26 of 26 against
+the rows above, the main bench alone covered 93.9% of lines and 93.1% of
+branches and caught 29 of 30 and 19 of 20 mutants, and its twelve runs took
+59 s.
+
+Not run: ``make signoff-eco`` as one command in a clean checkout, and
+variant shift with ``--release`` (it has no rows in ``runs/signoff.csv``).
 
 What changed in the database
 ----------------------------

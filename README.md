@@ -55,17 +55,21 @@ failed; the power and IR runs and the six project checks on the
 ECO's database pass, `make handoff ECO=offset_binary` writes all 15 views
 and the pinout is unchanged. Setup and hold of every mode and corner are
 release 1.0's within 8 ps and 1 ps, and the DAC margins are release 1.0's
-(0.434 ns setup, 0.292 ns hold). Those runs used `--record`, not
-`--release`. Release 1.1 is **not declared**: the ECO's sign-off has not yet
-run with the release bars as one `make signoff-eco SIGNOFF_FLAGS=--release`
-in a clean checkout, and `make eco-dac-stage` fails on one clock net (below
-and in `signoff/pending`). All figures of the ECO come from the run of
+(0.434 ns setup, 0.292 ns hold). Those runs used `--record`. A later run of
+variant func with the release bars, `signoff run
+signoff/barberry_exc_offset_binary.toml -D variant=func --release` on the
+same database, ended in **SIGNOFF PASS barberry_exc_offset_binary-func: 31
+passed** (record included; main bench alone 93.9% of lines, 93.1% of
+branches, mutants 29 of 30 and 19 of 20; 71 minutes). Release 1.1 is **not
+declared**: variant shift has no verdict yet, the ECO's sign-off has not run
+as one `make signoff-eco SIGNOFF_FLAGS=--release` in a clean checkout, and
+`make eco-dac-stage` fails on one clock net (below and in `signoff/pending`). All figures of the ECO come from the run of
 commit 6d117c2's steps and configuration recorded in
 `runs/eco-offset-binary.rst`.
 
 | figure | release 1.0 (commit fa7c56a) | ECO, release 1.1 candidate (run of commit 6d117c2) |
 |---|---|---|
-| sign-off verdicts | SIGNOFF PASS, func and shift, `--release` | SIGNOFF PASS func, `--record`; shift not ended (no check failed) |
+| sign-off verdicts | SIGNOFF PASS, func and shift, `--release` | SIGNOFF PASS func with `--release` (31 passed) and with `--record`; shift not ended (no check failed) |
 | setup, hold (worst) | +0.474 ns, +0.060 ns | +0.474 ns, +0.060 ns |
 | DAC margins (slow setup, fast hold) | 0.434 ns, 0.292 ns | 0.434 ns, 0.292 ns |
 | cells added, removed, moved, resized | - | 56, 10, 0, 0 (goals 56, 10, 0, 0) |
