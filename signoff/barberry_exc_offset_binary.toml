@@ -59,7 +59,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 144
+max = 140
 
 # corners: kit cells plus the pad library at the matching core supply
 

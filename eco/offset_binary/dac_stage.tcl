@@ -21,41 +21,10 @@ read_sdc flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-# data nets: every signal net on a DAC register, delay cell, pad driver or DAC pad
+source [file join [file dirname [info script]] dac_nets.tcl]
 set nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^(u_core/u_upconv/dac_data\\\[\d+\\\]\$_DFF_PN0_|dac_data_delay_\d+|dac_pad_driver_\d+|u_pad_dac_data_\d+|u_pad_dac_clk)$} $name]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set pin [[$iterm getMTerm] getName]
-        # the D net of bit 15 is the one the ECO changes
-        if {$pin in {D SCD SCE RESET_B}} continue
-        dict set nets [$net getName] [expr {$pin eq "CLK" ? "register clock" : "data"}]
-    }
-}
-
-# clock branches: each net from a DAC register clock pin and from the
-# dac_clk pad back through buffers and delay cells to the clock gate
-foreach net [dict keys $nets] {
-    if {[dict get $nets $net] ne "register clock" && ![string match *dac_clk* $net]} continue
-    set current [$block findNet $net]
-    while {1} {
-        set driver [driver_inst $current]
-        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv|clkbuf)} [[$driver getMaster] getName]]} break
-        set current [[lindex [lmap iterm [$driver getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}] 0] getNet]
-        dict set nets [$current getName] "clock branch"
-    }
+dict for {net kind} [dac_stage_nets $block] {
+    dict set nets [$net getName] $kind
 }
 
 set out [open $::env(DAC_OUT) w]

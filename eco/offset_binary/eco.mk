@@ -18,7 +18,7 @@ define eco_stage
 	fi
 endef
 
-.PHONY: eco-src eco-synth eco-edit eco-place eco-route eco-final eco-units eco-bench eco-mutants
+.PHONY: eco-src eco-synth eco-cones eco-edit eco-place eco-route eco-final eco-units eco-bench eco-mutants
 
 eco-src:
 	$(call eco_stage,src,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_SCRIPTS)/apply.sh, \
@@ -76,13 +76,13 @@ eco_run = $(ECO_ENV) ECO_STEPS="$(or $(2),$(1))" $(ORFS) run RUN_SCRIPT=$(CURDIR
           FLOW_DIR=$(CURDIR)/$(FLOW_DIR) > $(ECO_DIR)/$(1).log 2>&1 || { tail -20 $(ECO_DIR)/$(1).log; false; }
 
 eco-edit: eco-cones final
-	$(call eco_stage,edit,$(ECO_DIR)/cones.stamp $(FLOW_DIR)/final.stamp $(ECO_SCRIPTS)/eco.tcl flow/scripts/open.tcl,$(call eco_run,edit))
+	$(call eco_stage,edit,$(ECO_DIR)/cones.stamp $(FLOW_DIR)/final.stamp $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/dac_nets.tcl flow/scripts/open.tcl,$(call eco_run,edit))
 
 eco-place: eco-edit
 	$(call eco_stage,place,$(ECO_DIR)/edit.stamp,$(call eco_run,place))
 
 eco-route: eco-place
-	$(call eco_stage,route,$(ECO_DIR)/place.stamp,$(call eco_run,route))
+	$(call eco_stage,route,$(ECO_DIR)/place.stamp,$(call eco_run,route,route release))
 
 # The GDS is streamed as in the flow's final stage: seal ring and fill on the
 # top cell only.
@@ -109,11 +109,29 @@ eco-final: eco-route
 	    || { tail -20 $(ECO_DIR)/gds.log; false; })
 
 # the DAC stage against release 1.0: its wires, and the clock arrival of each
-# DAC register at both corners on the sign-off parasitics of each run
+# DAC register at both corners on the sign-off parasitics of each run. The
+# reference stage extracts release 1.0's database with the sign-off's own
+# extraction (signoff's parasitics check alone) and runs make dac-timing on
+# it, so that a clean checkout needs no sign-off run of release 1.0.
 ECO_SPEF_DIR ?= build/signoff/eco_func/parasitics
-RELEASE_SPEF_DIR ?= build/signoff/func/parasitics
+ECO_REFERENCE := build/signoff/eco_reference
+RELEASE_SPEF_DIR ?= $(ECO_REFERENCE)/parasitics
+RELEASE_DAC_BUILD ?= $(ECO_DIR)/release_dac_timing
+# (a variable, since a comma in the stage's command would split its argument)
+ECO_REFERENCE_CHECKS := lock,design,parasitics
 
-eco-dac-stage:
+.PHONY: eco-reference eco-dac-stage signoff-eco record-eco eco-pictures
+
+eco-reference: final
+	$(call eco_stage,reference,$(FLOW_DIR)/final.stamp $(CONFIG) signoff/barberry_exc.limits.toml $(wildcard scripts/dac_timing/*), \
+	    $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=func --only $(ECO_REFERENCE_CHECKS) --out $(ECO_REFERENCE) \
+	        > $(ECO_DIR)/reference.log 2>&1 && \
+	    ls $(ECO_REFERENCE)/parasitics/slow*.spef $(ECO_REFERENCE)/parasitics/fast*.spef >> $(ECO_DIR)/reference.log && \
+	    $(MAKE) --no-print-directory dac-timing DATABASE=$(FLOW_DIR)/final.odb SPEF_DIR=$(ECO_REFERENCE)/parasitics \
+	        DAC_BUILD=$(RELEASE_DAC_BUILD) >> $(ECO_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/reference.log; false; })
+
+eco-dac-stage: eco-reference
 	@mkdir -p $(ECO_DIR)/dac_stage
 	@set -e; for corner in slow fast; do \
 	    DAC_DB=$(FLOW_DIR)/final.odb DAC_CORNER=$$corner DAC_SPEF=$$(ls $(RELEASE_SPEF_DIR)/$$corner*.spef) \
@@ -124,18 +142,30 @@ eco-dac-stage:
 	        > $(ECO_DIR)/dac_stage/eco_$$corner.log 2>&1 & \
 	done; wait
 	$(PYTHON) $(ECO_SCRIPTS)/dac_stage.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/dac_stage \
-	    build/dac_timing $(ECO_DIR)/checks/dac_timing
+	    $(RELEASE_DAC_BUILD) $(ECO_DIR)/checks/dac_timing
 
 # The ECO's whole sign-off: both variants, the power and IR runs as in
 # release 1.0, and the project's checks on the ECO's database.
 ECO_CHECKS = measure scan-sim xcheck-netlist bist-sim dac-timing fill-timing eco-dac-stage
 
-signoff-eco: eco-final
-	@mkdir -p build/signoff $(ECO_DIR)/checks; start=$$(date +%s); status=0; \
+# The variants run side by side on half the cores each, the second one
+# ECO_STAGGER seconds after the first, so that their layout checks (drc and
+# lvs, at the end of each run and the largest in memory) do not meet.
+ECO_STAGGER ?= 1200
+ECO_VARIANT_CORES ?= 7
+
+signoff-eco: eco-final eco-reference
+	@mkdir -p build/signoff $(ECO_DIR)/checks; start=$$(date +%s); status=0; delay=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
-	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D variant=$$variant $(SIGNOFF_FLAGS) --out build/signoff/eco_$$variant \
-	        > build/signoff/eco_$$variant.log 2>&1 || status=1; \
+	    rm -f build/signoff/eco_$$variant.status; \
+	    ( sleep $$delay; $(SIGNOFF) run $(ECO_CONFIG) -j $(ECO_VARIANT_CORES) -D variant=$$variant $(SIGNOFF_FLAGS) \
+	        --out build/signoff/eco_$$variant > build/signoff/eco_$$variant.log 2>&1; \
+	      echo $$? > build/signoff/eco_$$variant.status ) & \
+	    delay=$$((delay + $(ECO_STAGGER))); \
+	done; wait; \
+	for variant in $(SIGNOFF_VARIANTS); do \
 	    tail -2 build/signoff/eco_$$variant.log; \
+	    [ "$$(cat build/signoff/eco_$$variant.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
 	for run in $(POWER_RUNS); do \
 	    variant=$${run%%:*}; corner=$${run#*:}; out=eco_$$variant; \

@@ -210,6 +210,104 @@ proc write_list {file_name items} {
     close $file
 }
 
+source [file join [file dirname [info script]] dac_nets.tcl]
+
+# The wires of the given nets are held through routing: each wire is taken
+# off its net and stands as routing obstructions of its own shapes, and the
+# net loses its route guides and its pins, so that neither router sees it.
+# Marking the nets special instead crashed the detailed router as it wrote
+# the pins' access points. The release step, in a session of its own, puts
+# the pins and the wires back and removes the obstructions; the nets keep no
+# guides.
+proc wire_rects {wire} {
+    set rects {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set pshape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $pshape]} {
+            set shape [odb::dbWirePathShape_shape_get $pshape]
+            set box [$shape getBox]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set bbox [$via getBBox]
+                set dx [expr {[$box xMin] - [$bbox xMin]}]
+                set dy [expr {[$box yMin] - [$bbox yMin]}]
+                foreach vbox [$via getBoxes] {
+                    lappend rects [list [$vbox getTechLayer] [expr {[$vbox xMin] + $dx}] [expr {[$vbox yMin] + $dy}] \
+                        [expr {[$vbox xMax] + $dx}] [expr {[$vbox yMax] + $dy}]]
+                }
+            } else {
+                lappend rects [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $rects
+}
+
+# Returns one line per net: the ids of the net, its wire, its obstructions,
+# its instance pins and its ports.
+proc hold_wires {block nets} {
+    set held {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "held net [$net getName] has no wire"
+        }
+        set obstructions {}
+        foreach rect [wire_rects $wire] {
+            lappend obstructions [[odb::dbObstruction_create $block {*}$rect] getId]
+        }
+        set iterms [$net getITerms]
+        set bterms [$net getBTerms]
+        set line [list [$net getId] [$wire getId] $obstructions \
+            [lmap iterm $iterms {$iterm getId}] [lmap bterm $bterms {$bterm getId}]]
+        $wire detach
+        $net clearGuides
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
+        foreach bterm $bterms {
+            $bterm disconnect
+        }
+        lappend held $line
+    }
+    return $held
+}
+
+proc release_wires {block file_name} {
+    set file [open $file_name]
+    while {[gets $file line] >= 0} {
+        lassign $line net_id wire_id obstruction_ids iterm_ids bterm_ids
+        foreach id $obstruction_ids {
+            odb::dbObstruction_destroy [odb::dbObstruction_getObstruction $block $id]
+        }
+        set net [odb::dbNet_getNet $block $net_id]
+        # a net lists its pins newest first: connected in reverse, they keep
+        # their order
+        foreach id [lreverse $iterm_ids] {
+            [odb::dbITerm_getITerm $block $id] connect $net
+        }
+        foreach id [lreverse $bterm_ids] {
+            [odb::dbBTerm_getBTerm $block $id] connect $net
+        }
+        [odb::dbWire_getWire $block $wire_id] attach $net
+    }
+    close $file
+}
+
+proc write_held {file_name held} {
+    set file [open $file_name w]
+    foreach line $held {
+        puts $file $line
+    }
+    close $file
+}
+
 switch $step {
     edit {
         open_stage $::env(ECO_START)
@@ -549,10 +647,26 @@ switch $step {
         write_list $eco_dir/touched_nets.txt [lsort $touched]
         puts "nets to route: [llength $touched]"
 
+        # The DAC stage keeps its wires: without the hold, the detailed
+        # router ripped up and rerouted the root net of the clock group of
+        # the DAC registers round the ECO's new wires.
+        set held [hold_wires $block [dict keys [dac_stage_nets $block]]]
+        puts "nets held: [llength $held]"
+
         set route_args [list -output_drc $eco_dir/reports/drc.rpt -drc_report_iter_step 10 -verbose 1]
         global_route -congestion_report_file $eco_dir/reports/congestion.rpt -allow_congestion
         detailed_route {*}$route_args
+        write_held $eco_dir/held_wires.txt $held
+        write_db $eco_dir/route_held.odb
+    }
 
+    release {
+        open_stage $eco_dir/route_held.odb
+        set block [ord::get_db_block]
+        release_wires $block $eco_dir/held_wires.txt
+        if {[llength [$block getObstructions]] != 0} {
+            error "obstructions left on the routed database"
+        }
         if {[check_antennas -report_file $eco_dir/reports/antennas.rpt]} {
             error "antenna violations on the routed database"
         }
