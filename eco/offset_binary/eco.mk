@@ -185,10 +185,13 @@ signoff-eco: eco-final eco-reference
 	echo "signoff-eco: $$(( ($$(date +%s) - start) / 60 )) minutes, exit $$status"; \
 	exit $$status
 
-# runs/signoff.csv rows of the ECO's configuration, one variant after the other
+# runs/signoff.csv rows of the ECO's configuration, one variant after the
+# other; frozen gives the figures of the ECO's goals
+ECO_RECORD_CHECKS := $(RECORD_CHECKS),frozen
+
 record-eco: eco-final
 	@status=0; for variant in $(SIGNOFF_VARIANTS); do \
-	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D variant=$$variant --record --only $(RECORD_CHECKS) \
+	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D variant=$$variant --record --only $(ECO_RECORD_CHECKS) \
 	        --out build/signoff/eco_record_$$variant || status=1; \
 	done; exit $$status
 
