@@ -150,7 +150,8 @@ ECO_CHECKS = measure scan-sim xcheck-netlist bist-sim dac-timing fill-timing eco
 
 # The variants run side by side on half the cores each, the second one
 # ECO_STAGGER seconds after the first, so that their layout checks (drc and
-# lvs, at the end of each run and the largest in memory) do not meet.
+# lvs, at the end of each run and the largest in memory) do not meet. Then
+# the power and IR runs go two at a time beside the project checks.
 ECO_STAGGER ?= 1200
 ECO_VARIANT_CORES ?= 7
 
@@ -167,20 +168,28 @@ signoff-eco: eco-final eco-reference
 	    tail -2 build/signoff/eco_$$variant.log; \
 	    [ "$$(cat build/signoff/eco_$$variant.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
-	for run in $(POWER_RUNS); do \
+	( n=0; for run in $(POWER_RUNS); do \
 	    variant=$${run%%:*}; corner=$${run#*:}; out=eco_$$variant; \
 	    case $$corner in typ*) out=eco_$${variant}_typ ;; esac; \
-	    $(SIGNOFF) run $(ECO_CONFIG) -D variant=$$variant -D power_corner=$$corner --only power,ir \
-	        --out build/signoff/$$out > build/signoff/$$out.log 2>&1 || status=1; \
-	    tail -3 build/signoff/$$out.log; \
-	done; \
+	    rm -f build/signoff/$$out.status; \
+	    ( $(SIGNOFF) run $(ECO_CONFIG) -D variant=$$variant -D power_corner=$$corner --only power,ir \
+	        --out build/signoff/$$out > build/signoff/$$out.log 2>&1; echo $$? > build/signoff/$$out.status ) & \
+	    n=$$((n + 1)); [ $$((n % 2)) -ne 0 ] || wait; \
+	done; wait ) & power=$$!; \
 	for check in $(ECO_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check NETLIST=$(ECO_DIR)/final.odb DATABASE=$(ECO_DIR)/final.odb \
 	        GDS=$(ECO_DIR)/final.gds SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt SPEF_DIR=$(ECO_SPEF_DIR) \
 	        MEASURE_SPEF_DIR=$(ECO_SPEF_DIR) DAC_BUILD=$(ECO_DIR)/checks/dac_timing FILL_BUILD=$(ECO_DIR)/checks/fill_timing \
-	        BIST_BUILD=$(ECO_DIR)/checks/bist_sim 2>&1 | tee $(ECO_DIR)/checks/$$check.log; \
-	    [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	        BIST_BUILD=$(ECO_DIR)/checks/bist_sim > $(ECO_DIR)/checks/$$check.log 2>&1 || status=1; \
+	    tail -2 $(ECO_DIR)/checks/$$check.log; \
+	done; \
+	wait $$power; \
+	for run in $(POWER_RUNS); do \
+	    variant=$${run%%:*}; corner=$${run#*:}; out=eco_$$variant; \
+	    case $$corner in typ*) out=eco_$${variant}_typ ;; esac; \
+	    tail -3 build/signoff/$$out.log; \
+	    [ "$$(cat build/signoff/$$out.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
 	echo "signoff-eco: $$(( ($$(date +%s) - start) / 60 )) minutes, exit $$status"; \
 	exit $$status
