@@ -274,12 +274,12 @@ signed-off RTL and flow of release 1.0.
      - registers are the only names that the resynthesized netlist and the routed database share, so copying the fan-in cone of ``dac_data[15]`` would rebuild the 35-bit mixer sum behind it, beside the register with the smallest DAC margin
      - medium
      - one ``sg13g2_xor2_1`` goes by hand between bit 15's existing D net and its D pin, with the new register's output on its other input. Cones are copied only for the new ``CTRL`` register and for ``rd_hold[1]``, whose read-back changes, and sign-off ``equiv`` proves the whole against the resynthesized netlist
-     - sign-off ``frozen`` and ``equiv`` of ``barberry_exc_offset_binary`` (both pass in the ECO's run of commit 6d117c2; 56 cells added, 10 removed, none moved)
+     - sign-off ``frozen`` and ``equiv`` of ``barberry_exc_offset_binary`` (both pass in the ECO's runs of commits 6d117c2 and 5000ab8; 56 cells added, 10 removed, none moved)
    * - E3
      - nothing in the frozen checks holds the DAC stage while the ECO routes: a new cell beside bit 15, a new sink on a DAC clock leaf or a moved neighbour wire would shift the DAC window
      - medium
-     - a keep-out of 10 um round each DAC register, delay cell, pad driver and ``dac_clk`` buffer admits only the XOR; the new register joins the clock leaf of ``CTRL`` bit 0, which clocks no DAC register; the data nets of the stage and the clock branches of the DAC registers and of ``dac_clk`` keep their wires
-     - ``make eco-dac-stage`` (wires equal, clock arrivals and ``make dac-timing`` figures within 10 ps of release 1.0). In the ECO's run of commit 6d117c2 the data nets and the ``dac_clk`` branch keep their wires and the figures move by 1 ps at most, but the root net of the DAC registers' clock group was rerouted, so the check fails and the row stays open
+     - a keep-out of 10 um round each DAC register, delay cell, pad driver and ``dac_clk`` buffer admits only the XOR; the new register joins the clock leaf of ``CTRL`` bit 0, which clocks no DAC register; the ECO's route step holds the wires of the 75 nets of the stage (data nets, and the clock branches of the DAC registers and of ``dac_clk``) as obstructions while the routers run, and puts them back afterwards
+     - ``make eco-dac-stage`` (wires equal, clock arrivals and ``make dac-timing`` figures within 10 ps of release 1.0). In the ECO's run of commit 6d117c2, before the hold, the router moved the root net of the DAC registers' clock group and the check failed; from commit 70603ce it passes, 79 of 79 (all 75 nets keep their wires, clock arrivals within 0.2 ps), also in the clean-checkout release run of commit 5000ab8
    * - E4
      - a ``CTRL`` write is applied at the third or fourth ``core_clk`` edge after its 40th SPI edge, so the first sample in the new format cannot be stated as one cycle
      - low

@@ -16,15 +16,19 @@ step         what it does
 ``cones``    flattens the resynthesized netlist and writes the fan-in cones of the new register and of ``rd_hold[1]``, whose read-back changes (``cones.py``)
 ``edit``     adds the new register as a scan flop with the clock leaf, reset and scan enable of CTRL bit 0, copies both cones (47 cells, six of them shared), removes the 10 cells of ``rd_hold[1]``'s old cone that lost their loads, puts one XOR between ``dac_data[15]``'s D net and its D pin, stitches the new flop after CTRL bit 0 on chain 5, buffers start nets that the new cells would load over the fanout limit of 8, and buffers the new long nets with every start cell and net held
 ``place``    legalizes the new cells with every start cell locked; the fillers are taken out and put back but for those under a new cell
-``route``    removes the wires of the nets whose pins changed or that reach a new cell, routes them again (86 nets), and fails on any antenna violation
+``route``    removes the wires of the nets whose pins changed or that reach a new cell (90 nets), holds the wires of the 75 nets of the DAC stage as obstructions of their own shapes with their pins taken off, and routes globally and in detail
+``release``  puts the held nets' pins and wires back and removes the obstructions, in a session of its own, and fails on any antenna violation
 ``final``    writes the database, DEF and netlist; the GDS gets the seal ring and fill as in the flow
 ============ ==============================================================
 
 ``make signoff-eco`` then runs ``signoff/barberry_exc_offset_binary.toml``
-(variants func and shift, the locked limits of release 1.0, a ``[frozen]``
-table from release 1.0's final database), the power and IR runs and the
-project checks on the ECO's database, and ``make eco-dac-stage`` compares the
-DAC stage with release 1.0.
+(variants func and shift side by side, the second 20 minutes after the
+first; the locked limits of release 1.0, a ``[frozen]`` table from release
+1.0's final database), then the power and IR runs two at a time beside the
+project checks on the ECO's database, of which ``make eco-dac-stage``
+compares the DAC stage with release 1.0 as extracted by ``make
+eco-reference`` (sign-off's parasitics check alone on release 1.0's
+database, and ``make dac-timing`` on it).
 
 What failed on the way
 ----------------------
@@ -65,75 +69,134 @@ at its cause before the run recorded below.
   new buffer taking the place of the new load, so a net whose old loads fill
   it takes the buffer on the net ahead of its own driving buffer (the reset
   and the scan enable of the new register).
+- In the ECO run of commit 6d117c2 the detailed router, clearing its
+  violations round the new wires, ripped up and rerouted
+  ``clknet_0_u_core/gclk[2]_regs``, the root net of the clock group that
+  holds the DAC registers, and ``make eco-dac-stage`` failed on it (78
+  passed, 1 failed; the DAC registers' clock arrivals moved by 0.4 ps at
+  most). The route step now holds the wires of all 75 nets of the DAC
+  stage (the list of ``eco/offset_binary/dac_nets.tcl``, which the check
+  reads too): each wire stands as routing obstructions of its own shapes
+  while the routers run, and a step of its own puts it back.
+- Holding those nets by marking them special stopped the detailed router
+  twice: first on release 1.0's route guides, which it still read for them
+  (``DRT-0218``, guide not connected to the design), and, with the guides
+  cleared, with a crash (signal 11) in ``io::Writer::updateDbAccessPoints``
+  after routing had ended with 0 violations. The nets now lose their pins
+  as well as their wires while the routers run, and are not marked
+  special. A round trip of hold and release on release 1.0's database, with
+  no routing between, gave a ``NETS`` section of the DEF equal to the
+  start's once the pins were connected again in reverse order (in forward
+  order, only the order of each net's pins differed).
+- ``make eco-reference`` first ran sign-off with ``--only lock`` alone: the
+  commas of ``lock,design,parasitics`` in the stage's command split it into
+  arguments of make's ``call``. The list is a variable now.
 
-The run recorded here
----------------------
+The release run
+---------------
 
-The ECO's steps ran with ``make eco-final`` at commit 6d117c2 (eight
-threads) on release 1.0's database in the build folder of the clean-checkout
-release run of commit fa7c56a, whose stages ``make`` found unchanged. The
-whole sign-off of both variants then ran by hand, side by side at seven jobs
-each, with ``--record`` (not ``--release``)::
+In a clean checkout of commit 5000ab8 (``git clone`` of the project and
+``git checkout``, an empty build folder under ``/var/cache``), one command
+ran the whole::
 
-    signoff run signoff/barberry_exc_offset_binary.toml -j 7 -D variant=func --record --out build/signoff/eco_func
-    signoff run signoff/barberry_exc_offset_binary.toml -j 7 -D variant=shift --record --out build/signoff/eco_shift
+    make signoff-eco SIGNOFF_FLAGS=--release
 
-The verdict of variant func, after 81 minutes::
+It began 07:19 and ended 11:07 with ``signoff-eco: 127 minutes, exit 0``
+and ``make exit 0`` (228 minutes in all). Its phases:
 
-    SIGNOFF PASS barberry_exc_offset_binary-func: 30 passed; not applicable: rebuilt, levels, faults, record
+- the ECO's synthesis and the flow of release 1.0, synthesis to GDS at
+  eight threads: to 08:46 (87 minutes, beside ``bash .ci/run`` and the
+  runs in release 1.0's build folder below, against 62 minutes alone in
+  release 1.0's release run). ``final.odb`` and ``final.def`` equal those of
+  release 1.0's clean-checkout release run byte for byte (``sha256sum``),
+  and ``strmcmp -s`` of the two ``final.gds`` ended with exit 0;
+- the ECO's steps ``edit`` to ``final`` (``cones`` had run after the
+  ECO's synthesis) and ``make eco-reference``: to 09:00. The ECO's ``final.odb``, ``final.def``, ``route.odb`` and the lists
+  of added cells, routed nets and held wires equal byte for byte those that
+  the same steps built in release 1.0's build folder at commit 70603ce
+  (the ECO's ``synth.v`` differs only in the source paths of its
+  attributes);
+- variant func from 09:00, at seven jobs, 65 minutes::
 
-Variant shift: the out-of-memory killer stopped its run about an hour in,
-when it held 17 GB beside variant func, the capture and BIST power runs and
-the project checks. By then 22 checks had passed (lock, design,
-size, structure, equiv, frozen, antenna, placement, bench, parasitics,
-electrical, slack, corners, crossings, grid, power, constrained, clocks,
-exceptions, sdc, coverage, routing) and none had failed. It was started
-again beside the ``--release`` run of variant func, and stopped by hand
-after 31 minutes, with 16 checks passed and none failed, when the two runs
-left 1 GB of memory free and neither could end before this record was
-written. Variant shift has no verdict in this session. Between the two runs
-every check but ``macros``, ``gatesim``, ``rtl``, ``mutants``, ``ir``,
-``drc`` and ``lvs`` passed for it; those read the same netlist, database
-and GDS as variant func, whose run passed them, but the shift variant's own
-runs of them were not made.
+      SIGNOFF PASS barberry_exc_offset_binary-func: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The power and IR runs of capture and BIST at the slow corner and of func and
-shift at the typical corner ran as in ``make signoff-eco``, two at a time,
-each 2 of 2.
-The project checks ran on the ECO's database with the parasitics of variant
-shift, which sign-off extracts from the same layout as those of func:
-``measure`` 17 passed, ``scan-sim`` 8 passed, ``xcheck-netlist`` 6 passed,
-``bist-sim`` 2 passed, ``dac-timing`` 65 passed, ``fill-timing`` 8 passed,
-each with 0 failed, and ``eco-dac-stage`` 78 passed, 1 failed (below).
-``make handoff ECO=offset_binary`` wrote 15 of 15 views, and ``make pinout
-ECO=offset_binary`` found the pinout equal to ``doc/pinout.rst`` but for its
-source line.
+- variant shift from 09:20, at seven jobs, 67 minutes::
 
-``runs/signoff.csv`` took the 24 recorded figures of
-``barberry_exc_offset_binary-func`` from this run; the rows of
-``barberry_exc-func`` and ``barberry_exc-shift`` are unchanged, and variant
-shift of the ECO has no rows yet.
+      SIGNOFF PASS barberry_exc_offset_binary-shift: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-After the recorded run, variant func ran again with the release bars on the
-same database (``signoff run signoff/barberry_exc_offset_binary.toml -j 10
--D variant=func --release --out build/signoff/eco_release_func``), and
-ended after 71 minutes with::
+- the four power and IR runs two at a time beside the project checks, from
+  10:27 to 11:07: capture, BIST, and func and shift at the typical corner
+  each 2 of 2 (power and ir); ``measure`` 17, ``scan-sim`` 8,
+  ``xcheck-netlist`` 6, ``bist-sim`` 2, ``dac-timing`` 65, ``fill-timing``
+  8 (worst setup with the fill +0.134 ns, hold +0.098 ns) and
+  ``eco-dac-stage`` 79 passed, each with 0 failed.
 
-    SIGNOFF PASS barberry_exc_offset_binary-func: 31 passed; not applicable: rebuilt, levels, faults
+After the run, in the same checkout, ``make handoff ECO=offset_binary``
+wrote 15 of 15 views and ``make pinout ECO=offset_binary`` found the pinout
+equal to ``doc/pinout.rst`` but for its source line.
 
-Its report has ``release: true``: the record check passed 26 of 26 against
-the rows above, the main bench alone covered 93.9% of lines and 93.1% of
-branches and caught 29 of 30 and 19 of 20 mutants, and its twelve runs took
-59 s.
+Both reports have ``release: true``; the record check passed 26 of 26 in
+each against the rows of ``runs/signoff.csv``; the main bench alone covered
+93.9% of lines and 93.1% of branches and caught 29 of 30 and 19 of 20
+mutants. ``lock`` was not applicable, since the checkout did not lie beside
+the project's lock; run from the project's own checkout at the same commit
+(``signoff run signoff/barberry_exc_offset_binary.toml -D variant=shift
+--only lock``) it passed 1 of 1, and ``signoff lock`` found 0 of 66 locked
+files missing or changed.
 
-Not run: ``make signoff-eco`` as one command in a clean checkout, and
-variant shift with ``--release`` (it has no rows in ``runs/signoff.csv``).
+With the variants side by side the machine's free memory fell to 0.8 GB
+at 10:03 (a sample every 30 s of ``free``), when variant func ran its
+layout checks and variant shift its own; no process was killed.
+
+Runs in release 1.0's build folder
+----------------------------------
+
+Before the release run, the ECO's steps at commit 70603ce ran in the build
+folder of release 1.0's clean-checkout release run (whose stages ``make``
+found unchanged), and these ran on their database:
+
+- ``signoff run signoff/barberry_exc_offset_binary.toml -D variant=func
+  --only lock,design,parasitics,frozen,goals,routing,antenna``: lock,
+  design, antenna, frozen, parasitics and routing passed; frozen gave 56
+  cells added, 10 removed, 0 moved, 0 resized and 140 nets routed again
+  (goals ends in error in such a partial run, for want of the bench's
+  figures);
+- ``make dac-timing`` and ``make eco-dac-stage`` on those parasitics: 65
+  passed, and 79 passed, 0 failed;
+- ``--only lock,design,drc,lvs,equiv,electrical``: all six passed (drc 3
+  of 3, lvs 26 of 26, beside the two record runs and then the release
+  run's flow);
+- the record checks of ``make record-eco`` with ``--record``, both variants
+  side by side: the 24 rows of each variant in ``runs/signoff.csv`` (func's
+  renewed, shift's new); goals ended in error in both, since ``frozen``,
+  which gives the goals' figures, was not among the checks, and
+  ``record-eco`` now runs it;
+- ``make eco-pictures``, ``make handoff ECO=offset_binary`` with the
+  parasitics of the first run above (15 of 15 views), and ``make pinout
+  ECO=offset_binary`` (equal to ``doc/pinout.rst`` but for its source
+  line).
+
+``bash .ci/run`` in a clean clone of commit 5000ab8 with an empty HOME ended
+with exit 0 and ``22 passed, 0 failed`` after 27 minutes, beside the release
+run's flow.
+
+Earlier run (commit 6d117c2)
+----------------------------
+
+The ECO's first whole sign-off ran at commit 6d117c2, before the route step
+held the DAC stage, with ``--record``: variant func passed (30 passed), and
+then passed with ``--release`` (31 passed, 71 minutes); variant shift was
+stopped twice without a verdict (once by the out-of-memory killer beside
+variant func, the power runs and the project checks, with 22 checks passed
+and none failed; once by hand, with 16 passed); and ``make eco-dac-stage``
+failed on the rerouted clock root net (see above). Its figures equal those
+below within 1 ps, but for 144 nets routed again.
 
 What changed in the database
 ----------------------------
 
 Figures of sign-off ``frozen`` and ``size`` against release 1.0's final
-database and synthesis:
+database and synthesis, in the release run of commit 5000ab8:
 
 ============================ ================ ==================
 figure                       release 1.0      ECO (release 1.1)
@@ -141,14 +204,14 @@ figure                       release 1.0      ECO (release 1.1)
 cells added                                   56
 cells removed                                 10
 cells moved, cells resized                    0, 0
-nets routed again                             144 (90 unrouted by the ECO, 54 moved by the router)
+nets routed again                             140 (90 unrouted by the ECO, 50 moved by the router)
 synthesized cells            62,481           62,505
 registers                    5,756            5,757
 placed cells                 65,265           65,311
 cell area                    962,575 um2      963,071 um2 (+495)
 utilization                  54.06%           54.07%
-wire length                  3,375,252 um     3,379,229 um (+0.12%)
-vias                         427,768          428,123
+wire length                  3,375,252 um     3,379,226 um (+0.12%)
+vias                         427,768          428,118
 timed endpoints              50,497           50,507
 ============================ ================ ==================
 
@@ -162,7 +225,8 @@ Setup and hold
 --------------
 
 Worst slack of each mode and corner, sign-off ``slack`` of variant func in
-the release run of commit fa7c56a and in the ECO's run:
+the release run of commit fa7c56a and in the ECO's release run of commit
+5000ab8:
 
 ======== ====== ============ ============ ============ ============
 mode     corner setup 1.0    setup 1.1    hold 1.0     hold 1.1
@@ -175,7 +239,7 @@ shift    typ    +3.249       +3.241       +0.192       +0.192
 shift    fast   +3.801       +3.796       +0.101       +0.101
 capture  slow   +0.768       +0.768       +0.323       +0.324
 capture  typ    +3.267       +3.267       +0.186       +0.187
-capture  fast   +4.294       +4.289       +0.060       +0.060
+capture  fast   +4.294       +4.287       +0.060       +0.060
 bist     slow   +0.474       +0.474       +0.315       +0.315
 bist     typ    +1.676       +1.676       +0.186       +0.186
 bist     fast   +2.348       +2.348       +0.103       +0.103
@@ -192,26 +256,28 @@ The DAC stage
 ``make dac-timing`` on the ECO's database gives setup 0.434 ns at the slow
 corner and hold 0.292 ns at the fast one, and the bus changes 1.244 to
 3.303 ns (slow) and 0.332 to 1.397 ns (fast) after ``dac_clk``, as in
-release 1.0. ``make eco-dac-stage`` compared 75 nets of the stage and the
-clock arrival of each DAC register::
+release 1.0. ``make eco-dac-stage`` compared the wires of the 75 nets of the
+stage (every data net from the DAC registers through the delay cells and
+pad drivers to the pads, and every clock net from the DAC registers and the
+``dac_clk`` pad back to the clock gate, the list of
+``eco/offset_binary/dac_nets.tcl``) in the ECO's DEF with release 1.0's,
+and the clock arrival of each DAC register at both corners on the sign-off
+parasitics of each database (release 1.0's from ``make eco-reference``);
+in the release run::
 
-    FAIL clknet_0_u_core\/gclk\[2\]_regs (clock branch) was rerouted
     wires: 75 nets of the DAC stage compared
-    PASS slow: DAC register clock arrivals within 0.4 ps of release 1.0
-    PASS fast: DAC register clock arrivals within 0.2 ps of release 1.0
+    PASS slow: DAC register clock arrivals within 0.2 ps of release 1.0
+    PASS fast: DAC register clock arrivals within 0.1 ps of release 1.0
     PASS slow: dac-timing figures within 1.0 ps of release 1.0
     PASS fast: dac-timing figures within 1.0 ps of release 1.0
-    78 passed, 1 failed
+    79 passed, 0 failed
 
-Every data net from the DAC registers through the delay cells and pad
-drivers to the pads, and every net of the ``dac_clk`` branch, keeps its
-wires. The one net that moved is the root net of the clock group that holds
-the DAC registers (and the SPI registers), which the detailed router moved
-while it cleared its violations round the new wires; the DAC registers'
-clock arrivals moved by 0.4 ps at most. The check is stricter than the work
-order, which asks for the data nets and the ``dac_clk`` branch, and it stays
-failed, with a row in ``signoff/pending``. Not tried: holding that net's
-wires through detailed routing.
+Each of the 75 nets keeps its wires exactly; the route step held them (see
+what failed on the way). The arrivals still move by up to 0.2 ps: nets of
+the clock tree ahead of the clock gate, outside the stage, were routed
+again by the router (``clknet_0_c_core_clk`` and ``c_core_clk_regs`` among
+them), and new wires lie near the stage; which of these moves them was not
+traced.
 
 Power and IR drop
 -----------------
@@ -222,7 +288,7 @@ Slow corner unless marked, VDD, with the core rail (without the pads):
 run              release 1.0                  ECO
 ================ ============================ ============================
 func             86.0 mW (53.5), 0.59%        86.0 mW (53.5), 0.59%
-shift            38.0 mW (22.8), 0.23%        not recorded (power 6 of 6 passed in the stopped run)
+shift            38.0 mW (22.8), 0.23%        38.0 mW (22.8), 0.23%
 capture          89.6 mW (73.3), 0.75%        94.0 mW (73.3), 0.75%
 BIST             81.7 mW (74.4), 0.73%        81.7 mW (74.4), 0.73%
 func, typical    106.5 mW (66.9), 0.59%       106.5 mW (66.9), 0.59%
@@ -239,10 +305,12 @@ Bench
 
 The bench patch chains the new test ``format`` onto the ``jtag`` run
 (``+test=jtag,format``), since the bench may have at most 12 runs. It adds
-about 2.2 s: the twelve runs took 65 s (func) in this run, at seven jobs
-beside the other variant, against 48 and 45 s in the
-release run of release 1.0. Coverage with both benches 99.5% of lines and
-99.4% of branches; mutants 29 of 30 and 19 of 20 by the main bench alone,
+about 2.2 s: the twelve runs took 59 s in each variant of the release run
+of commit 5000ab8, at seven jobs beside the other variant (65 s in the run
+of commit 6d117c2), against 48 and 45 s in the release run of release 1.0.
+Coverage with both benches 99.5% of lines and 99.4% of branches (run of
+commit 6d117c2); main bench alone 93.9% and 93.1% in the release run;
+mutants 29 of 30 and 19 of 20 by the main bench alone,
 the survivors being those of release 1.0. Mutants made by hand in the new
 logic (the XOR dropped or moved to bit 14, the idle zeros not inverted, the
 bit not reset, read-back bit 1 missing or swapped, the bit written from

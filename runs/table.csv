@@ -27,3 +27,4 @@ fourth-pass-34aa2c2,signoff,0.461,not read,0.064,0,0,962470
 fourth-pass-23f9a7e,signoff,0.474,not read,0.060,0,0,962575
 release-1.0-fa7c56a,signoff,0.474,not read,0.060,0,0,962575
 eco-offset-binary-6d117c2,signoff,0.474,not read,0.060,0,0,963071
+eco-offset-binary-5000ab8,signoff,0.474,not read,0.060,0,0,963071

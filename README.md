@@ -32,7 +32,7 @@ the ECO's commits and none differs. They add the offset-binary ECO below
 in `runs/signoff.csv` beside release 1.0's unchanged ones, two CI steps and
 a bad-input case, and hand-off options for the ECO.
 
-### Release 1.1, the offset-binary ECO: not yet released
+### Release 1.1, the offset-binary ECO
 
 Release 1.1 adds CTRL bit 1, `OFFSET_BINARY`, which sends every DAC sample
 with bit 15 inverted for a DAC that takes offset binary (the interface
@@ -42,44 +42,53 @@ are patches in `eco/offset_binary/` that make applies to a copy, the copy
 is synthesized by the flow's own synthesis, and the ECO's Tcl steps copy
 the new register's cone and the changed read-back cone from that netlist,
 put one XOR ahead of `dac_data[15]`'s register, stitch the new scan flop
-into chain 5 and route the changes incrementally (`runs/eco-offset-binary.rst`).
+into chain 5 and route the changes incrementally while the wires of the
+DAC stage are held (`runs/eco-offset-binary.rst`).
 
-**Status.** On release 1.0's database in the build folder of its
-clean-checkout release run, `make eco-final` built the ECO (56 cells added,
-10 removed, none moved or resized, 144 nets routed again, 0 router and 0
-antenna violations), and the whole sign-off of
-`barberry_exc_offset_binary` ended in **SIGNOFF PASS** for variant func (30
-passed), while both runs of variant shift were stopped (one by the
-out-of-memory killer, one by hand) with 22 and 16 checks passed and none
-failed; the power and IR runs and the six project checks on the
-ECO's database pass, `make handoff ECO=offset_binary` writes all 15 views
-and the pinout is unchanged. Setup and hold of every mode and corner are
-release 1.0's within 8 ps and 1 ps, and the DAC margins are release 1.0's
-(0.434 ns setup, 0.292 ns hold). Those runs used `--record`. A later run of
-variant func with the release bars, `signoff run
-signoff/barberry_exc_offset_binary.toml -D variant=func --release` on the
-same database, ended in **SIGNOFF PASS barberry_exc_offset_binary-func: 31
-passed** (record included; main bench alone 93.9% of lines, 93.1% of
-branches, mutants 29 of 30 and 19 of 20; 71 minutes). Release 1.1 is **not
-declared**: variant shift has no verdict yet, the ECO's sign-off has not run
-as one `make signoff-eco SIGNOFF_FLAGS=--release` in a clean checkout, and
-`make eco-dac-stage` fails on one clock net (below and in `signoff/pending`). All figures of the ECO come from the run of
-commit 6d117c2's steps and configuration recorded in
-`runs/eco-offset-binary.rst`.
+**Release 1.1 is commit 5000ab8.** `make signoff-eco SIGNOFF_FLAGS=--release`
+in a clean checkout of that commit, with an empty build folder, rebuilt
+release 1.0's database with the flow (its `final.odb` and `final.def` equal
+those of release 1.0's release run byte for byte, and `strmcmp -s` finds the
+two `final.gds` equal), built the ECO on it, ran both variants of
+`signoff/barberry_exc_offset_binary.toml` with the release bars, the power
+and IR runs and the project checks on the ECO's database, and ended with
+exit 0 after 228 minutes (`runs/eco-offset-binary.rst`):
 
-| figure | release 1.0 (commit fa7c56a) | ECO, release 1.1 candidate (run of commit 6d117c2) |
+    SIGNOFF PASS barberry_exc_offset_binary-func: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS barberry_exc_offset_binary-shift: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The `lock` check had nothing to compare in that checkout, which did not lie
+beside the project's lock; run from the project's own checkout at the same
+commit, it passes (1 of 1), and `signoff lock` reports 0 of 66 locked files
+missing or changed. The ECO's database of the clean checkout equals, byte
+for byte, the one that the same steps built in release 1.0's build folder
+before it. Every project check passed on the ECO's database: `measure`
+17, `scan-sim` 8, `xcheck-netlist` 6, `bist-sim` 2, `dac-timing` 65,
+`fill-timing` 8 and `eco-dac-stage` 79, each with 0 failed; the power and
+IR runs of capture, BIST and the typical corner passed. After the run, in
+the same checkout, `make handoff ECO=offset_binary` wrote 15 of 15 views
+and `make pinout ECO=offset_binary` found the pinout equal to
+`doc/pinout.rst` but for its source line. Release 1.0 stays
+buildable as it was: the commits after fa7c56a leave its RTL, bench, flow
+and configuration as they were, and the flow rebuilt its database exactly
+(release 1.0's own sign-off was not run again in this run).
+The figures of release 1.1 below come from the clean-checkout run of commit
+5000ab8 unless another run is named.
+
+| figure | release 1.0 (commit fa7c56a) | release 1.1 (commit 5000ab8) |
 |---|---|---|
-| sign-off verdicts | SIGNOFF PASS, func and shift, `--release` | SIGNOFF PASS func with `--release` (31 passed) and with `--record`; shift not ended (no check failed) |
+| sign-off verdicts, `--release` | SIGNOFF PASS, func and shift | SIGNOFF PASS, func (30 passed) and SIGNOFF PASS, shift (30 passed) |
 | setup, hold (worst) | +0.474 ns, +0.060 ns | +0.474 ns, +0.060 ns |
-| DAC margins (slow setup, fast hold) | 0.434 ns, 0.292 ns | 0.434 ns, 0.292 ns |
+| DAC margins (slow setup, fast hold) | 0.434 ns, 0.292 ns | 0.434 ns, 0.292 ns (`make dac-timing` 65 of 65) |
 | cells added, removed, moved, resized | - | 56, 10, 0, 0 (goals 56, 10, 0, 0) |
-| nets routed again | - | 144 (goal 144) |
-| cell area, wire length | 962,575 um2, 3,375,252 um | 963,071 um2, 3,379,229 um |
-| power and IR, slow corner | func 86.0 mW 0.59%, capture 89.6 mW 0.75%, BIST 81.7 mW 0.73% | func 86.0 mW 0.59%, capture 94.0 mW 0.75%, BIST 81.7 mW 0.73% |
-| scan chains, groups | 701 to 713, groups within 1.64% | 701 to 713 (chain 5 713), groups within 1.64%; shift simulation 8 of 8 |
+| nets routed again | - | 140 (goal 140); the 75 nets of the DAC stage keep their wires |
+| cell area, wire length | 962,575 um2, 3,375,252 um | 963,071 um2, 3,379,226 um |
+| power and IR, slow corner | func 86.0 mW 0.59%, shift 38.0 mW 0.23%, capture 89.6 mW 0.75%, BIST 81.7 mW 0.73% | func 86.0 mW 0.59%, shift 38.0 mW 0.23%, capture 94.0 mW 0.75%, BIST 81.7 mW 0.73% |
+| scan chains, groups | 701 to 713, groups within 1.64% | 701 to 713 (chain 5 713, the new flop after CTRL bit 0), groups within 1.64%; `make scan-sim` 8 of 8 |
+| coverage, main bench alone | 93.9% lines, 93.1% branches | 93.9% lines, 93.1% branches |
 | mutants, main bench alone | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| bench runs' time | 48 s, 45 s | 65 s (func, beside the other variant) |
-| DAC stage against release 1.0 | - | data nets and `dac_clk` branch unchanged; register clock arrivals within 0.4 ps; the group-2 clock root net rerouted (fails `make eco-dac-stage`) |
+| bench runs' time | 48 s, 45 s | 59 s (func), 59 s (shift), side by side |
+| DAC stage against release 1.0 | - | the 75 nets of the stage keep their wires; DAC register clock arrivals within 0.2 ps; `make eco-dac-stage` 79 of 79 |
 
 Routed release 1.0 (left) and the ECO with its new cells crossed (right),
 drawn by `make eco-pictures`; `runs/eco-offset-binary-dac-stage.png` shows
@@ -151,9 +160,10 @@ does not contain. `bash .ci/run` installs the Debian packages that it uses.
 | `make pinout` | `doc/pinout.rst` from the routed database |
 | `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing`, `make fill-timing` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins, timing with the fill) |
 | `make mutant-proofs` | the unit proof for a mutant that no port can see, and two broken mutations that it must reject |
-| `make eco-final` | the offset-binary ECO of release 1.1: the patches of `eco/offset_binary/` applied to a copy in `build/eco/offset_binary/src`, its synthesis, and the steps `cones`, `edit`, `place`, `route` and `final` on release 1.0's `final.odb`, each rerun only when its inputs' contents change |
+| `make eco-final` | the offset-binary ECO of release 1.1: the patches of `eco/offset_binary/` applied to a copy in `build/eco/offset_binary/src`, its synthesis, and the steps `cones`, `edit`, `place`, `route` (with `release`) and `final` on release 1.0's `final.odb`, each rerun only when its inputs' contents change |
 | `make eco-units`, `make eco-bench`, `make eco-mutants` | the patched `spi_regs` and `upconv` unit tests, and `signoff run signoff/barberry_exc_offset_binary.toml --only lock,design,bench` (with coverage and mutants) on the patched copy |
-| `make signoff-eco` | the ECO's database, then both variants of `barberry_exc_offset_binary`, its power and IR runs, the project checks on the ECO's database and `make eco-dac-stage`; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-eco` | the ECO's database and `make eco-reference`, then both variants of `barberry_exc_offset_binary` side by side (the second 20 minutes later), then its power and IR runs two at a time beside the project checks on the ECO's database and `make eco-dac-stage`; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make eco-reference` | release 1.0's database extracted by sign-off's parasitics check alone, and `make dac-timing` on it: the reference of `make eco-dac-stage` |
 | `make eco-dac-stage` | the DAC stage of the ECO against release 1.0: wires of every data net and clock branch, DAC register clock arrivals and `make dac-timing` figures within 10 ps |
 | `make record-eco`, `make eco-pictures` | the ECO's rows of `runs/signoff.csv`; pictures of both routed dies and of the DAC stage |
 | `make handoff ECO=offset_binary`, `make pinout ECO=offset_binary` | the hand-off views of the ECO's database in `build/eco/offset_binary/handoff`; its pinout, compared with `doc/pinout.rst` |
@@ -161,14 +171,18 @@ does not contain. `bash .ci/run` installs the Debian packages that it uses.
 `build/` holds every result and is not part of the repository. On the build machine (15
 cores, 48 GB) `bash .ci/run` took 20 minutes from a clean clone of commit
 85fdbf7 with an empty HOME and ended with `20 passed, 0 failed` (15 minutes
-at commit f76a3bd). The two CI steps of the ECO that came later (`make
-eco-units eco-bench`) passed in a clean clone of commit a75ddbc
-with an empty HOME; the whole `bash .ci/run` was not repeated after them. In the
+at commit f76a3bd). With the two CI steps of the ECO (`make eco-units eco-bench`), `bash
+.ci/run` took 27 minutes from a clean clone of commit 5000ab8 with an empty
+HOME, beside the flow of the clean-checkout run, and ended with exit 0 and
+`22 passed, 0 failed`. In the
 release run of commit fa7c56a, `make signoff` from an empty build folder
 took 235 minutes: the flow from synthesis to the GDS 62 minutes at eight
 threads, the variants func and shift 53 minutes each, the four power runs
 46 minutes and the project checks 21 minutes. Each sign-off variant holds
-about 17 GB, so the variants run one after the other.
+about 17 GB, so `make signoff` runs the variants one after the other;
+`make signoff-eco` runs them side by side at seven jobs each, the second
+20 minutes after the first, with nothing else beside them (timings of its
+clean-checkout run in `runs/eco-offset-binary.rst`).
 
 The design is flat, so no timing script across a hierarchy is needed.
 
@@ -194,15 +208,10 @@ review row P9).
 
 ## Open items and weaknesses
 
-`signoff/pending` holds one row, for the offset-binary ECO:
-`make eco-dac-stage` finds the root net of the clock group that holds the DAC
-registers rerouted by the ECO's detailed router. The DAC data nets and the
-`dac_clk` branch keep their wires, the DAC registers' clock arrivals move by
-0.4 ps at most and the DAC timing at the pins by 1 ps at most, but the
-check, which compares every clock net from the gate to the DAC registers,
-fails. Holding that net's wires through the ECO's detailed routing was not
-tried. Also open for release 1.1: the `--release` run of both ECO variants
-and `make signoff-eco` in a clean checkout.
+`signoff/pending` is empty. The ECO's one miss of the run of commit
+6d117c2, the root net of the DAC registers' clock group rerouted by the
+ECO's detailed router, is closed: the route step holds the wires of the
+DAC stage, and `make eco-dac-stage` passes.
 
 These weaknesses are known and written down:
 
@@ -236,3 +245,15 @@ These weaknesses are known and written down:
 - The capture workload draws 4.4 mW more on the pads with the ECO (94.0 against
   89.6 mW); the core rail and IR drop are unchanged. Its cause was not traced
   beyond the pads' share.
+- The held nets of the DAC stage leave the ECO's route step without route
+  guides (the detailed router reads the guides of every net, so release
+  1.0's had to go); the guides are not part of the GDS, the DEF or any
+  view, but a later ECO on this database would route those nets again only
+  after a global route of them.
+- The two ECO variants side by side, the second 20 minutes after the first,
+  left 0.8 GB of the 48 GB free at their worst (the clean-checkout run of
+  commit 5000ab8); any other run beside them risks the out-of-memory
+  killer, as happened once in the run of commit 6d117c2.
+- The clean-checkout run lay outside the project's own folder, where the
+  sign-off `lock` check finds no lock to compare and is not applicable; the
+  check passes from the project's checkout.
