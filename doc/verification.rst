@@ -256,11 +256,12 @@ machine afterwards: over the 40 s of the plan (``runs/release-1.0.rst``).
 The mutant and coverage figures there were the same.
 
 The bench of the offset-binary ECO (release 1.1) chains the ``format`` test
-onto the ``jtag`` run, which adds about 2.2 s. In the ECO's sign-off run of
-commit 6d117c2, with the two variants side by side at seven jobs each, the
-twelve runs took 65 s (variant func), and the main bench alone caught 29 of
-30 and 19 of 20 mutants, the survivors being those of release 1.0
-(``runs/eco-offset-binary.rst``).
+onto the ``jtag`` run, which adds about 2.2 s. In the ECO's clean-checkout
+release run of commit 5000ab8, with the two variants side by side at seven
+jobs each, the twelve runs took 59 s in each variant (65 s in the run of
+commit 6d117c2), and the main bench alone covered 93.9% of lines and 93.1%
+of branches and caught 29 of 30 and 19 of 20 mutants, the survivors being
+those of release 1.0 (``runs/eco-offset-binary.rst``).
 
 Some mutants are caught by one run alone. A wrong bit in the clear value of
 a CIC integrator changes the output only where the integrators carry bits
