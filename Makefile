@@ -90,4 +90,3 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff/handoff.mk
 include scripts/fill_timing/fill_timing.mk
-include eco/offset_binary/eco.mk

@@ -100,7 +100,7 @@
       "+test=frames",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=spi",
-      "+test=jtag",
+      "+test=jtag,format",
       "+test=bist",
       "+test=sync",
       "+test=shift",

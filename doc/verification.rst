@@ -45,7 +45,7 @@ machine, and up to 43.6 s when it was busier. ``make bench`` at commit
      - Every register's reset value, write and read back at 10 MHz (``BB_PERIOD`` at each test value from 1024 down to 32), back-to-back reads at the slowest phase of ``core_clk``, a write in the first frame after ``rst_n``, frames cut short, unknown addresses, STATUS_CLR against a set of the same bit, ``irq``. Mode B at occupancy 5 and the reserved ``BB_PERIOD`` 5, where the load of symbol 2 waits for the interleaver's first frame and is cut by the next strobe: ``UNDERRUN`` reads exactly 1,280.
      - none
    * - jtag
-     - The TAP state machine, IR capture, IDCODE, BYPASS and unknown codes, ``jtag_trst_n`` and five cycles of ``jtag_tms`` high. IR and DR scans that rest in Pause and return through Exit2, and Capture followed by Update with no shift. In the bench of release 1.1 (``+test=jtag,format``, the bench patch of the offset-binary ECO) the ``format`` test follows: CTRL read-back of bit 1, the idle code of each format, the ``resets`` vectors sent in offset binary against the model at the model's cycles, 32 changes of format in mid-signal at 16 phases of the SPI frame against ``core_clk`` (the first sample in the new format at the fourth or fifth ``core_clk`` edge after the 40th SPI edge), a realignment in each format, ``strm_rst_n``, ``jtag_trst_n`` and a cut SPI frame alone with the bit set and an access at once after each, ``TX_EN`` cleared in offset binary, a BIST run with the bit set (0x0000 throughout), and ``rst_n`` alone with the bit set (0x0000, then CTRL 0).
+     - The TAP state machine, IR capture, IDCODE, BYPASS and unknown codes, ``jtag_trst_n`` and five cycles of ``jtag_tms`` high. IR and DR scans that rest in Pause and return through Exit2, and Capture followed by Update with no shift. From release 1.1 (``+test=jtag,format``, in ``tb/`` since release 1.1's function joined the RTL) the ``format`` test follows: CTRL read-back of bit 1, the idle code of each format, the ``resets`` vectors sent in offset binary against the model at the model's cycles, 32 changes of format in mid-signal at 16 phases of the SPI frame against ``core_clk`` (the first sample in the new format at the fourth or fifth ``core_clk`` edge after the 40th SPI edge), a realignment in each format, ``strm_rst_n``, ``jtag_trst_n`` and a cut SPI frame alone with the bit set and an access at once after each, ``TX_EN`` cleared in offset binary, a BIST run with the bit set (0x0000 throughout), and ``rst_n`` alone with the bit set (0x0000, then CTRL 0).
      - none
    * - bist
      - A BIST run with CHECK on macro 0 started in mid-transform, with register accesses, a frame pulse and a CHECK request on macro 2 while it is busy. It must end with DONE and the FAIL bit of macro 0 alone, and ALIGNED must still be 0. Then one run with CHECK on each other macro, each ending with DONE and that macro's FAIL bit alone, normal frames from a clean start against the model, and ``rst_n`` in a run.

@@ -274,8 +274,10 @@ def unload_signals(periods, bb_period, end):
     return valid, re, im
 
 
-def dac_samples(tx_mode, bb_period, nco_freq, pulses, end, late=None):
-    """DAC words of cycles 0 to end-1 as a numpy array of signed integers."""
+def dac_samples(tx_mode, bb_period, nco_freq, pulses, end, late=None, offset_binary=False):
+    """DAC words of cycles 0 to end-1 as a numpy array of signed integers.
+
+    offset_binary is CTRL bit 1 (OFFSET_BINARY), which inverts bit 15 of every word."""
     cfg = decode_tx_mode(tx_mode)
     timer = Timer(bb_period, pulses)
     periods = baseband(cfg, timer, end, late)
@@ -284,7 +286,11 @@ def dac_samples(tx_mode, bb_period, nco_freq, pulses, end, late=None):
     hb_valid, hb_re, hb_im = hb_interp.run(bb, hb, ul_valid, ul_re, ul_im, realign, active)
     period = np.full(end, bb_period, dtype=np.int64)
     freq = np.full(end, nco_freq, dtype=np.uint64)
-    return upconv.run(hb_valid, hb_re, hb_im, realign, active, period, freq)
+    words = upconv.run(hb_valid, hb_re, hb_im, realign, active, period, freq, offset_binary=offset_binary)
+    if offset_binary:
+        # the timer was idle before cycle 0, so its word is the idle code as well
+        words[0] = -32768
+    return words
 
 
 def sync_to_upconv(bb_period):

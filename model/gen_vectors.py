@@ -156,12 +156,13 @@ def generate(name, run):
     timer = model.Timer(bb, run["pulses"])
     first = timer.starts[0][0] + model.first_cycle(bb)
     end = first + run["window"] * run["windows"]
-    dac = model.dac_samples(run["tx_mode"], bb, nco, run["pulses"], end, late)
+    offset_binary = run.get("offset_binary", False)
+    dac = model.dac_samples(run["tx_mode"], bb, nco, run["pulses"], end, late, offset_binary)
 
     samples = 512
     lead = dac[:first - LEAD_SAMPLES]
-    if lead.any():
-        raise SystemExit("%s: DAC not 0 before cycle %d" % (name, first))
+    if (lead != (-32768 if offset_binary else 0)).any():
+        raise SystemExit("%s: DAC not idle before cycle %d" % (name, first))
     crcs = [model.crc32_samples(dac[first + j * run["window"]:first + (j + 1) * run["window"]])
             for j in range(run["windows"])]
     window = dac[first - LEAD_SAMPLES:first - LEAD_SAMPLES + samples]

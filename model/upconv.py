@@ -158,11 +158,15 @@ def cic(valid, data, clear, bb_period, order=CIC_ORDER, reset=None):
     return window
 
 
-def run(hb_valid, hb_re, hb_im, realign, tx_active, bb_period, nco_freq, order=CIC_ORDER, reset=None):
+def run(hb_valid, hb_re, hb_im, realign, tx_active, bb_period, nco_freq, order=CIC_ORDER, reset=None,
+        offset_binary=None):
     """Cycle model. Inputs are per-cycle arrays; returns dac_data per cycle (signed).
 
     reset[t] set means rst_n low through the edge that ends cycle t: it acts as a
     clear and also returns the decoded BB_PERIOD setting to its reset value.
+    offset_binary (CTRL bit 1, one value or per cycle) inverts bit 15 of the
+    word that the DAC register loads, the zeros of a clear included; the word
+    then reads as signed, so 0 becomes -32768. A reset still clears it to 0.
     """
     cycles = len(hb_valid)
     clear = np.asarray(realign, dtype=bool) | ~np.asarray(tx_active, dtype=bool)
@@ -199,6 +203,11 @@ def run(hb_valid, hb_re, hb_im, realign, tx_active, bb_period, nco_freq, order=C
     load_zero = last_clear >= last_arrive
     dac = np.zeros(cycles, dtype=np.int64)
     dac[1:] = np.where(load_zero[:-1], 0, value[:-1])
+    if offset_binary is not None:
+        invert = np.broadcast_to(np.asarray(offset_binary, dtype=bool), (cycles,))
+        dac[1:] = np.where(invert[:-1], dac[1:] ^ -32768, dac[1:])
+        if reset is not None:
+            dac[1:][np.asarray(reset[:-1], dtype=bool)] = 0
     return dac
 
 

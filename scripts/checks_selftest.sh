@@ -100,12 +100,5 @@ expect placement_timing_dac fail '^placement_setup_wns_ns -1\.999 .*FAIL' \
 expect placement_timing_no_report fail 'placement_timing .*FAIL' \
   python3 scripts/placement_timing/check.py "$log/place_func_slow_missing.log"
 
-# the DAC stage of the offset-binary ECO, with one data net rerouted
-rm -rf "$log/dac_stage_rerouted"
-cp -r tests/cases/dac_stage_rerouted "$log/dac_stage_rerouted"
-expect dac_stage_rerouted fail '^FAIL c_dac_data.*was rerouted' \
-  python3 eco/offset_binary/dac_stage.py tests/cases/dac_stage_rerouted/release.def \
-    tests/cases/dac_stage_rerouted/eco.def "$log/dac_stage_rerouted"
-
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

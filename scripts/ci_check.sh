@@ -29,8 +29,6 @@ step "placement timing within 5%" make placement-timing
 step "early sign-off" make early
 step "floorplan and scan targets" make check-floorplan
 step "project checks on bad inputs" make checks-selftest
-step "offset-binary ECO: patched unit tests" make eco-units
-step "offset-binary ECO: bench" make eco-bench
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

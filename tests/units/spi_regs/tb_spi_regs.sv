@@ -21,6 +21,7 @@ module tb_spi_regs;
   logic        st_aligned = 1'b0;
   logic        tx_active = 1'b0;
   logic        cfg_tx_en;
+  logic        cfg_offset_binary;
   logic        cfg_mode_b;
   logic [2:0]  cfg_occ;
   logic [1:0]  cfg_msc_qam;
@@ -52,6 +53,7 @@ module tb_spi_regs;
     .st_aligned       (st_aligned),
     .tx_active        (tx_active),
     .cfg_tx_en        (cfg_tx_en),
+    .cfg_offset_binary(cfg_offset_binary),
     .cfg_mode_b       (cfg_mode_b),
     .cfg_occ          (cfg_occ),
     .cfg_msc_qam      (cfg_msc_qam),
@@ -218,6 +220,16 @@ module tb_spi_regs;
     cfg_last = {cfg_prot, cfg_sdc_qam, cfg_msc_qam, cfg_occ, cfg_mode_b};
   end
 
+  // edges at which cfg_tx_en or cfg_offset_binary change
+  logic [1:0] ctrl_last = 2'b00;
+  logic       watch_ctrl = 1'b0;
+  int         ctrl_changes = 0;
+
+  always @(negedge clk) begin
+    if (watch_ctrl && {cfg_offset_binary, cfg_tx_en} !== ctrl_last) ctrl_changes++;
+    ctrl_last = {cfg_offset_binary, cfg_tx_en};
+  end
+
   int restart_pulses = 0;
   always @(posedge clk) begin
     if (cfg_restart === 1'b1) restart_pulses++;
@@ -234,7 +246,8 @@ module tb_spi_regs;
     spi_cs_n = 1'b1;
     #100.0;
     check(spi_miso === 1'b0, "miso low in reset");
-    check(cfg_tx_en === 1'b0 && cfg_bb_period === 11'd1800 && cfg_nco_freq === 32'd0, "cfg reset values");
+    check(cfg_tx_en === 1'b0 && cfg_offset_binary === 1'b0 && cfg_bb_period === 11'd1800 && cfg_nco_freq === 32'd0,
+          "cfg reset values");
     check(cfg_mode_b === 1'b0 && cfg_occ === 3'd3 && cfg_msc_qam === 2'd2 && cfg_sdc_qam === 1'b1 && cfg_prot === 2'd0,
           "active TX_MODE reset value");
     check(irq === 1'b0 && cfg_restart === 1'b0, "irq and restart low in reset");
@@ -261,8 +274,8 @@ module tb_spi_regs;
 
     // writable fields
     spi_write(7'h01, 32'hffff_ffff);
-    expect_read(7'h01, 32'h1, "CTRL mask");
-    check(cfg_tx_en === 1'b1, "cfg_tx_en");
+    expect_read(7'h01, 32'h3, "CTRL mask");
+    check(cfg_tx_en === 1'b1 && cfg_offset_binary === 1'b1, "cfg_tx_en and cfg_offset_binary");
     spi_write(7'h02, 32'hffff_ffff);
     expect_read(7'h02, 32'h1ff, "TX_MODE mask");
     spi_write(7'h08, 32'hffff_ffff);
@@ -278,8 +291,22 @@ module tb_spi_regs;
     spi_write(7'h09, 32'h1234_5678);
     spi_write(7'h7f, 32'h1234_5678);
     expect_read(7'h04, 32'hdead_beef, "unknown writes ignored, NCO_FREQ");
-    expect_read(7'h01, 32'h1, "unknown writes ignored, CTRL");
+    expect_read(7'h01, 32'h3, "unknown writes ignored, CTRL");
     expect_read(7'h03, 32'h020, "unknown writes ignored, BB_PERIOD");
+
+    // OFFSET_BINARY on its own bit, applied in the cycle that applies TX_EN
+    spi_write(7'h01, 32'h2);
+    expect_read(7'h01, 32'h2, "CTRL OFFSET_BINARY alone");
+    check(cfg_tx_en === 1'b0 && cfg_offset_binary === 1'b1, "OFFSET_BINARY alone on cfg_offset_binary");
+    spi_write(7'h01, 32'h5);
+    expect_read(7'h01, 32'h1, "CTRL bit 2 ignored");
+    check(cfg_tx_en === 1'b1 && cfg_offset_binary === 1'b0, "CTRL bit 2 leaves cfg_offset_binary low");
+    ctrl_changes = 0;
+    watch_ctrl = 1'b1;
+    spi_write(7'h01, 32'h2);
+    watch_ctrl = 1'b0;
+    check(ctrl_changes == 1, $sformatf("TX_EN and OFFSET_BINARY change at one edge (%0d edges saw a change)", ctrl_changes));
+    spi_write(7'h01, 32'h3);
 
     // back to back reads at 10 MHz over every phase of core_clk
     errors = 0;
@@ -456,7 +483,8 @@ module tb_spi_regs;
     end
     rst_n = 1'b0;
     #60.0;
-    check(cfg_nco_freq === 32'd0 && cfg_tx_en === 1'b0 && spi_miso === 1'b0, "rst_n mid-frame clears registers");
+    check(cfg_nco_freq === 32'd0 && cfg_tx_en === 1'b0 && cfg_offset_binary === 1'b0 && spi_miso === 1'b0,
+          "rst_n mid-frame clears registers");
     spi_cs_n = 1'b1;
     #(4 * CORE_PERIOD);
     rst_n = 1'b1;

@@ -6,6 +6,7 @@ module tb_upconv #(
     logic        rst_n = 1'b0;
     logic        realign = 1'b0;
     logic        tx_active = 1'b0;
+    logic        offset_binary = 1'b0;
     logic        hb_valid = 1'b0;
     logic [15:0] hb_re = '0;
     logic [15:0] hb_im = '0;
@@ -22,6 +23,7 @@ module tb_upconv #(
         .rst_q_n      (rst_n),
         .realign      (realign),
         .tx_active    (tx_active),
+        .offset_binary(offset_binary),
         .cfg_bb_period(cfg_bb_period),
         .cfg_nco_freq (cfg_nco_freq),
         .hb_valid     (hb_valid),
@@ -32,7 +34,7 @@ module tb_upconv #(
 
     always #5 clk = ~clk;
 
-    // stimulus lines: cycle reset realign tx_active hb_valid hb_re hb_im bb_period nco_freq
+    // stimulus lines: cycle reset realign tx_active hb_valid hb_re hb_im bb_period nco_freq offset_binary
     // a listed cycle sets every field; an unlisted one drops reset, realign and hb_valid
     initial begin
         string stim_name;
@@ -44,6 +46,7 @@ module tb_upconv #(
         int    f_reset, f_realign, f_tx, f_valid, f_period;
         int    f_re, f_im;
         int    f_freq;
+        int    f_offset;
         int    count;
 
         if (!$value$plusargs("stim=%s", stim_name)) $fatal(1, "no +stim");
@@ -55,9 +58,9 @@ module tb_upconv #(
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
 
-        count = $fscanf(stim, "%d %d %d %d %d %h %h %d %h\n", next_cycle, f_reset, f_realign, f_tx, f_valid,
-                        f_re, f_im, f_period, f_freq);
-        if (count != 9) next_cycle = -1;
+        count = $fscanf(stim, "%d %d %d %d %d %h %h %d %h %d\n", next_cycle, f_reset, f_realign, f_tx, f_valid,
+                        f_re, f_im, f_period, f_freq, f_offset);
+        if (count != 10) next_cycle = -1;
         for (int t = 0; t < cycles; t++) begin
             $fwrite(out, "%h\n", dac_data);
             realign = 1'b0;
@@ -72,9 +75,10 @@ module tb_upconv #(
                 hb_im = f_im[15:0];
                 cfg_bb_period = f_period[10:0];
                 cfg_nco_freq = f_freq;
-                count = $fscanf(stim, "%d %d %d %d %d %h %h %d %h\n", next_cycle, f_reset, f_realign, f_tx, f_valid,
-                                f_re, f_im, f_period, f_freq);
-                if (count != 9) next_cycle = -1;
+                offset_binary = f_offset[0];
+                count = $fscanf(stim, "%d %d %d %d %d %h %h %d %h %d\n", next_cycle, f_reset, f_realign, f_tx, f_valid,
+                                f_re, f_im, f_period, f_freq, f_offset);
+                if (count != 10) next_cycle = -1;
             end
             @(negedge clk);
         end

@@ -34,6 +34,7 @@ class Stimulus:
         self.hb_im = np.zeros(cycles, dtype=np.int64)
         self.bb_period = np.full(cycles, period, dtype=np.int64)
         self.nco_freq = np.full(cycles, freq, dtype=np.int64)
+        self.offset_binary = np.zeros(cycles, dtype=np.uint8)
         self.tx_active[START:] = 1
         self.realign[START] = 1
 
@@ -64,22 +65,22 @@ class Stimulus:
 
     def write(self, path):
         fields = (self.reset, self.realign, self.tx_active, self.hb_valid, self.hb_re, self.hb_im,
-                  self.bb_period, self.nco_freq)
+                  self.bb_period, self.nco_freq, self.offset_binary)
         listed = (self.reset | self.realign | self.hb_valid).astype(bool)
         listed[0] = True
-        for level in (self.tx_active, self.bb_period, self.nco_freq):
+        for level in (self.tx_active, self.bb_period, self.nco_freq, self.offset_binary):
             listed[1:] |= level[1:] != level[:-1]
         listed[1:] |= self.reset[:-1].astype(bool)
         with open(path, "w") as handle:
             for t in np.flatnonzero(listed):
                 row = [int(f[t]) for f in fields]
                 handle.write(f"{t} {row[0]} {row[1]} {row[2]} {row[3]} {row[4] & 0xFFFF:04x} "
-                             f"{row[5] & 0xFFFF:04x} {row[6]} {row[7] & 0xFFFFFFFF:08x}\n")
+                             f"{row[5] & 0xFFFF:04x} {row[6]} {row[7] & 0xFFFFFFFF:08x} {row[8]}\n")
 
     def model(self, order, start=0):
         s = slice(start, None)
         return upconv.run(self.hb_valid[s], self.hb_re[s], self.hb_im[s], self.realign[s], self.tx_active[s],
-                          self.bb_period[s], self.nco_freq[s], order, self.reset[s])
+                          self.bb_period[s], self.nco_freq[s], order, self.reset[s], self.offset_binary[s])
 
 
 def build(order):
@@ -162,6 +163,28 @@ def cases(order, rng):
         s.hb_valid[7000:7004] = 0
         rows.append(("reset mid-signal", s, None))
 
+        # OFFSET_BINARY set before the start, changed in mid-signal, in the
+        # idle and realignment zeros and across a reset
+        s = Stimulus(20000, 32, any_freq, rng)
+        s.random_data()
+        s.strobes(START + 2, 32)
+        s.offset_binary[:3000] = 1
+        s.offset_binary[4001:9200] = 1
+        s.offset_binary[9300:] = 1
+        s.tx_active[9000:9500] = 0
+        s.realign[9500] = 1
+        s.hb_valid[9000:] = 0
+        s.strobes(9503, 32)
+        s.realign[13000] = 1
+        s.hb_valid[13000:] = 0
+        s.strobes(13003, 32)
+        s.reset[16000:16004] = 1
+        s.hb_valid[16000:16004] = 0
+        reference = Stimulus(20000, 32, any_freq, rng)
+        reference.__dict__.update({k: v.copy() for k, v in s.__dict__.items() if isinstance(v, np.ndarray)})
+        reference.offset_binary[:] = 0
+        rows.append(("offset binary", s, format_check(reference, order)))
+
     for period, cycles, at in ((32, 20000, 6000), (1800, 100000, 50000)):
         for shift in (-1, 1):
             label = "early" if shift < 0 else "late"
@@ -218,6 +241,22 @@ def recovery_check(again, order):
         same = bool(np.array_equal(rtl[again + 1:], fresh[1:]))
         print(f"     after realign at cycle {again}: output {'equals' if same else 'differs from'} a fresh start")
         return same
+    return check
+
+
+def format_check(reference, order):
+    """Every word equals the two's complement one with bit 15 inverted where the
+    bit was set in the cycle before, zeros included; 0 during reset."""
+    def check(stimulus, rtl):
+        expected = reference.model(order).copy()
+        invert = np.zeros(len(expected), dtype=bool)
+        invert[1:] = stimulus.offset_binary[:-1].astype(bool) & ~stimulus.reset[:-1].astype(bool)
+        expected[invert] ^= -32768
+        wrong = np.flatnonzero(rtl != expected)
+        idle = int(np.sum(invert & (rtl == -32768)))
+        print(f"     {int(invert.sum())} words in offset binary, {idle} of them mid-scale (0x8000), "
+              f"{len(wrong)} differ from two's complement with bit 15 inverted")
+        return len(wrong) == 0 and idle > 0
     return check
 
 

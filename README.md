@@ -22,15 +22,12 @@ every project check passes. `make handoff` built all 15 views from that
 database. `signoff/pending` was empty at that commit. The flow repeated the database of
 commit 23f9a7e byte for byte, stage by stage.
 
-The commits after fa7c56a leave `rtl/`, `tb/`, `model/`, `tests/units/`,
-`flow/`, `design.json` and `signoff/barberry_exc.toml` as they were, so
-`make signoff` still rebuilds release 1.0's database and runs its sign-off:
-the 51 inputs that the release run's report lists with their hashes (RTL,
-bench, SDC, design file, netlist, database and GDS) were hashed again after
-the ECO's commits and none differs. They add the offset-binary ECO below
-(`eco/offset_binary/`, `signoff/barberry_exc_offset_binary.toml`), its rows
-in `runs/signoff.csv` beside release 1.0's unchanged ones, two CI steps and
-a bad-input case, and hand-off options for the ECO.
+From commit fa7c56a to commit b0b73cd the commits left `rtl/`, `tb/`,
+`model/`, `tests/units/`, `flow/`, `design.json` and
+`signoff/barberry_exc.toml` as they were, so `make signoff` rebuilt release
+1.0's database there: the 51 inputs that the release run's report lists
+with their hashes (RTL, bench, SDC, design file, netlist, database and GDS)
+were hashed again after the ECO's commits and none differed.
 
 ### Release 1.1, the offset-binary ECO
 
@@ -91,10 +88,35 @@ The figures of release 1.1 below come from the clean-checkout run of commit
 | DAC stage against release 1.0 | - | the 75 nets of the stage keep their wires; DAC register clock arrivals within 0.2 ps; `make eco-dac-stage` 79 of 79 |
 
 Routed release 1.0 (left) and the ECO with its new cells crossed (right),
-drawn by `make eco-pictures`; `runs/eco-offset-binary-dac-stage.png` shows
+drawn by `make eco-pictures` at commit 5000ab8; `runs/eco-offset-binary-dac-stage.png` shows
 the DAC stage with the supply grid and the XOR by the sum's driver.
 
 <img src="runs/release-1.0-routed.png" width="49%"> <img src="runs/eco-offset-binary-routed.png" width="49%">
+
+### Main after release 1.1: the offset-binary function in the RTL
+
+Release 1.1's function is now part of the sources. The ECO's RTL, model,
+unit-test and bench patches are applied to `rtl/`, `model/`,
+`tests/units/`, `tb/` and `design.json` (twelve bench runs, `+test=jtag,format`
+among them), `make vectors` with the merged model rewrites
+`tests/cases/*.hex` byte for byte, and the ECO's folder, its sign-off
+configuration, its make file, its two CI steps, its bad-input case and the
+hand-off's ECO option are gone. The locked files are now release 1.1's bench
+(`tb/` and `tests/cases/*.hex`) and the limits; the project keeps its own
+open items in `signoff/pending` and copies no `pending` file from the lock.
+The next base, release 2.0, is built from this RTL with spare cells; until
+it is declared, the figures below are those of releases 1.0 and 1.1.
+
+Releases 1.0 and 1.1 stay buildable from their commits, each in a clean
+checkout outside the project's folder (the lock beside the project now holds
+release 1.1's bench, which release 1.0's `tb/` does not match, so `lock`
+fails there; outside it the check is not applicable, and their `lock`
+results stand in `runs/release-1.0.rst` and `runs/eco-offset-binary.rst`):
+
+    git clone <this repository> rel10 && cd rel10 && git checkout fa7c56a
+    make signoff SIGNOFF_FLAGS=--release        # release 1.0, about 4 hours
+    git clone <this repository> rel11 && cd rel11 && git checkout 5000ab8
+    make signoff-eco SIGNOFF_FLAGS=--release    # release 1.1, about 4 hours
 
 ## Targets and results
 
@@ -157,16 +179,9 @@ does not contain. `bash .ci/run` installs the Debian packages that it uses.
 | `make signoff` | the GDS, the whole sign-off run of variant func and then of variant shift, power and IR drop of capture and BIST and of func and shift at the typical corner, then `measure`, `scan-sim`, `xcheck-netlist`, `bist-sim`, `dac-timing` and `fill-timing` on the final database; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make record` | `runs/signoff.csv`, the figures that a release run is held to, from both variants |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode) |
-| `make pinout` | `doc/pinout.rst` from the routed database |
+| `make pinout` | the pinout of the routed database in `build/pinout.rst`, compared with `doc/pinout.rst`; `PINOUT_FILE=doc/pinout.rst` rewrites that file |
 | `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing`, `make fill-timing` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins, timing with the fill) |
 | `make mutant-proofs` | the unit proof for a mutant that no port can see, and two broken mutations that it must reject |
-| `make eco-final` | the offset-binary ECO of release 1.1: the patches of `eco/offset_binary/` applied to a copy in `build/eco/offset_binary/src`, its synthesis, and the steps `cones`, `edit`, `place`, `route` (with `release`) and `final` on release 1.0's `final.odb`, each rerun only when its inputs' contents change |
-| `make eco-units`, `make eco-bench`, `make eco-mutants` | the patched `spi_regs` and `upconv` unit tests, and `signoff run signoff/barberry_exc_offset_binary.toml --only lock,design,bench` (with coverage and mutants) on the patched copy |
-| `make signoff-eco` | the ECO's database and `make eco-reference`, then both variants of `barberry_exc_offset_binary` side by side (the second 20 minutes later), then its power and IR runs two at a time beside the project checks on the ECO's database and `make eco-dac-stage`; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make eco-reference` | release 1.0's database extracted by sign-off's parasitics check alone, and `make dac-timing` on it: the reference of `make eco-dac-stage` |
-| `make eco-dac-stage` | the DAC stage of the ECO against release 1.0: wires of every data net and clock branch, DAC register clock arrivals and `make dac-timing` figures within 10 ps |
-| `make record-eco`, `make eco-pictures` | the ECO's rows of `runs/signoff.csv`; pictures of both routed dies and of the DAC stage |
-| `make handoff ECO=offset_binary`, `make pinout ECO=offset_binary` | the hand-off views of the ECO's database in `build/eco/offset_binary/handoff`; its pinout, compared with `doc/pinout.rst` |
 
 `build/` holds every result and is not part of the repository. On the build machine (15
 cores, 48 GB) `bash .ci/run` took 20 minutes from a clean clone of commit
@@ -180,7 +195,7 @@ took 235 minutes: the flow from synthesis to the GDS 62 minutes at eight
 threads, the variants func and shift 53 minutes each, the four power runs
 46 minutes and the project checks 21 minutes. Each sign-off variant holds
 about 17 GB, so `make signoff` runs the variants one after the other;
-`make signoff-eco` runs them side by side at seven jobs each, the second
+at commit 5000ab8 `make signoff-eco` ran them side by side at seven jobs each, the second
 20 minutes after the first, with nothing else beside them (timings of its
 clean-checkout run in `runs/eco-offset-binary.rst`).
 
@@ -211,7 +226,7 @@ review row P9).
 `signoff/pending` is empty. The ECO's one miss of the run of commit
 6d117c2, the root net of the DAC registers' clock group rerouted by the
 ECO's detailed router, is closed: the route step holds the wires of the
-DAC stage, and `make eco-dac-stage` passes.
+DAC stage, and `make eco-dac-stage` passed at commit 5000ab8.
 
 These weaknesses are known and written down:
 
