@@ -90,3 +90,4 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff/handoff.mk
 include scripts/fill_timing/fill_timing.mk
+include scripts/spares/spares.mk

@@ -282,6 +282,60 @@ kit's step for them had not ended after half an hour on a die of this size.
 fill cells into the top cell ``barberry_exc``, so that the GDS holds no cell
 that the database lacks.
 
+Spare cells
+-----------
+
+``flow/scripts/spares.tcl`` adds the spare cells in the placement stage,
+after global placement and before electrical repair, so that repair,
+legalization, the clock tree and the reset buffering are all built with
+them in place.
+
+Count. The cluster of fourteen cells (two NAND2, two NOR2, two inverters,
+an XOR2, a MUX2, an AOI21, an OAI21, two buffers and two scan flops) is
+repeated round(0.01 x logic cells / 14) times. After global placement the
+design has 52,895 logic cells (fill, tie, antenna and decap cells, pads and
+macros left out), which gives 38 clusters: 532 spare cells and 152 tie
+cells, about 1% of the logic. Each gate and flop takes the drive strength
+that the design uses most at that point: size 1 in every family (for
+example 11,256 ``sg13g2_nand2_1`` against 1,424 ``sg13g2_nand2_2``).
+Buffers only appear with repair, after this step; they take size 1, which
+release 1.0's final database uses for 4,815 of its 6,345 buffers. A
+cluster's 29 tied inputs (gate inputs, and D, SCD and SCE of both flops)
+share four ``sg13g2_tielo`` cells, at most eight inputs each.
+
+Places. One cluster sits at each unit of control logic, at the median
+point of its registers after global placement: the SPI registers, the frame
+timer, the sequencers of the encoder, the interleaver, the frame builder and
+the IFFT engine, the BIST controller and the TAP. The patterns that pick a
+unit's sequencer registers are listed in the script, and a pattern that
+matches no register stops the flow. The other 30 clusters are spread over
+the standard-cell area: the candidates are the points of a 40 um grid with
+at least 20 logic cells within 40 um in each direction (1,339 of 3,969
+points), and each cluster in turn takes the candidate farthest, by
+Manhattan distance, from every cluster placed before it. No point lies
+within 30 um of the core's edge, within the macro halo (20 um) and 15 um
+more round each SRAM, or within 60 um of the DAC stage's registers and
+multiplexers. The cells of a cluster are set in two rows about the point,
+and detailed placement makes them legal (they moved 0.1 um on average in a
+trial on release 1.0's placement, 13.5 um at most); they are then set
+LOCKED, and no later stage moves or resizes them.
+
+Connections. Each spare flop takes the clock of the group clock gate and
+the reset of the functional register behind a group gate nearest to its
+cluster's point (one with a unit reset of 16 loads or more). The flow
+writes each cluster's point, place, gate and reset to
+``build/flow/spares.txt``; in the runs of this base each cluster took the
+gate and reset of the unit round it, for example group 2 and ``grst_n[2]`` beside the SPI registers, and group 0
+and ``unit_rst_n[0]`` beside the IFFT engine's sequencer. The clock tree
+builder then places the flops on leaves of that gate like every other
+sink, and ``repair_design`` buffers the reset with them among its loads.
+The stitching skips every ``spare_*`` flop by name and gives it no scan
+tie, so the spare flops are on no chain. Gates and tie cells are
+``dont_touch``; the flops are not, because a ``dont_touch`` sink stops the
+tree builder, and with D tied and Q open they have no timed path that
+repair could act on. ``make spares`` shows that none moved or changed its
+cell between placement and the final database.
+
 Checks
 ------
 

@@ -549,6 +549,29 @@ mode's own peak.
 
 The core rail column is the power without the pads.
 
+Spare cells
+-----------
+
+From release 2.0 the core holds spare cells, so that a later fix of a
+few gates can be made in the metal layers alone, without new base layers.
+They are grouped in 38 clusters of fourteen cells: two NAND2, two NOR2,
+two inverters, an XOR2, a MUX2, an AOI21, an OAI21, two buffers and two
+scan flops with asynchronous reset (``sg13g2_sdfrbpq_1``, the design's scan
+flop), each in the drive strength that the design uses most, with their
+inputs tied low through ``sg13g2_tielo`` cells (at most eight inputs on
+each) and their outputs open. A spare flop is clocked from a leaf of its
+area's group clock gate and reset by the local unit reset, with D, SCD and
+SCE tied low, so that the clock tree, the reset buffering and the repairs
+of the base are built and signed off with those loads, and a change that
+uses a spare flop needs no new load on a full clock leaf or reset net. The
+spare flops are not on the scan chains; the chain and group figures count
+the real logic only. Every spare cell is named ``spare_*`` and placed fixed,
+and the resizer leaves it alone. The spares are not part of the function:
+no output of a spare drives anything, and the chip's ports, registers and
+timing are those of the logic alone. Their count and places are derived in
+:doc:`floorplan`, and ``make spares`` lists each one with its type, place,
+tie cell, clock leaf and reset.
+
 Sizes and margins
 -----------------
 

@@ -100,5 +100,20 @@ expect placement_timing_dac fail '^placement_setup_wns_ns -1\.999 .*FAIL' \
 expect placement_timing_no_report fail 'placement_timing .*FAIL' \
   python3 scripts/placement_timing/check.py "$log/place_func_slow_missing.log"
 
+# the spare cells of the placed database, whole and broken
+spares_db=build/flow/place.odb
+expect spares_placed pass '^spares: 0 failed' \
+  openroad -python -no_splash -exit scripts/spares/list.py "$spares_db" "$spares_db" "$log/spares_placed"
+expect spares_broken_write pass '^spares_broken: wrote' \
+  openroad -python -no_splash -exit tests/cases/spares_broken.py "$spares_db" "$log/spares_broken.odb"
+expect spares_unlocked fail '^FAIL spare_00_nand2_0: placement PLACED, not LOCKED' \
+  openroad -python -no_splash -exit scripts/spares/list.py "$log/spares_broken.odb" "$spares_db" "$log/spares_broken"
+expect spares_moved fail '^FAIL spare_01_inv_0: moved since placement' \
+  openroad -python -no_splash -exit scripts/spares/list.py "$log/spares_broken.odb" "$spares_db" "$log/spares_moved"
+expect spares_output_used fail '^FAIL spare_02_buf_0/X: output drives 1 pins' \
+  openroad -python -no_splash -exit scripts/spares/list.py "$log/spares_broken.odb" "$spares_db" "$log/spares_output_used"
+expect spares_reset_open fail '^FAIL spare_03_dff_0/RESET_B: no reset drives it' \
+  openroad -python -no_splash -exit scripts/spares/list.py "$log/spares_broken.odb" "$spares_db" "$log/spares_reset_open"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

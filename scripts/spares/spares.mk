@@ -1,0 +1,31 @@
+# spare cells: the listing with its checks, and the die with the spares marked
+SPARES_DIR ?= build/spares
+SPARES_PLACED ?= build/flow/place.odb
+
+.PHONY: spares
+
+spares:
+	@mkdir -p $(SPARES_DIR)
+	openroad -python -no_splash -exit scripts/spares/list.py $(DATABASE) $(SPARES_PLACED) $(SPARES_DIR)
+	QT_QPA_PLATFORM=offscreen SPARES_DB=$(DATABASE) SPARES_IMAGE=$(CURDIR)/$(SPARES_DIR)/spares.png \
+	    openroad -no_splash -exit scripts/spares/image.tcl > $(SPARES_DIR)/image.log 2>&1 \
+	    || { tail -5 $(SPARES_DIR)/image.log; false; }
+	@echo "spares: $(SPARES_DIR)/spares.tsv, clusters.tsv and spares.png"
+
+# Fitness trial, not part of a release: one spare NAND2 and one spare flop
+# joined to nets beside their cluster in metal only on a copy of the final
+# database, its GDS, and sign-off's frozen, routing and DRC checks against
+# the base (signoff/barberry_exc_spare_trial.toml).
+SPARE_TRIAL_DIR = build/spare_trial
+
+.PHONY: spare-trial
+
+spare-trial:
+	@rm -rf $(SPARE_TRIAL_DIR) && mkdir -p $(SPARE_TRIAL_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spares/trial.tcl RUN_LOG_NAME_STEM=spare_trial \
+	    FLOW_DIR=$(CURDIR)/$(FLOW_DIR) TRIAL_DIR=$(CURDIR)/$(SPARE_TRIAL_DIR) \
+	    > $(SPARE_TRIAL_DIR)/trial.log 2>&1 || { tail -20 $(SPARE_TRIAL_DIR)/trial.log; false; }
+	@grep '^trial:' $(SPARE_TRIAL_DIR)/trial.log
+	$(call gds_from_def,$(SPARE_TRIAL_DIR))
+	$(SIGNOFF) run signoff/barberry_exc_spare_trial.toml -j $(SIGNOFF_CORES) --only frozen,routing,drc \
+	    --out build/signoff/spare_trial
