@@ -285,3 +285,52 @@ signed-off RTL and flow of release 1.0.
      - low
      - the interface chapter gives both edges, with the pins one edge later, and the bench accepts either
      - ``test=format`` (32 changes in mid-signal over 16 phases of the SPI frame against ``core_clk``)
+
+Release 2.0
+-----------
+
+Findings A1 and A2 come from reading the requirements, the plan and the
+IFFT, interface and floorplan chapters against release 1.1's RTL, for a
+plan that would have cut the IFFT's area; S1 to S4 from reading the plan
+for a base with spare cells against the sign-off help, the flow scripts and
+release 1.1's ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - A1
+     - the area cut rested on four kernels, four twiddle units and four multipliers in the IFFT engine, but the RTL has one of each (``u_kernel``, ``u_twiddle``, ``u_cmul``, one output per cycle); "kernel 0 to 3" in the engine table are pipeline stages. The cut would remove nothing, and on the planned 3,190 um die release 1.1's cells give 56.8% utilization
+     - high
+     - a count of the IFFT's parts by a generic mapping (table about 1,000 cells, kernel and multiplier about 4,200 each, gather buffer and sequencer about 3,100, bank side about 1,600) found no area that the throughput does not need; the area job was dropped and the outline stays 3,250 um square
+     - TBD-A1
+   * - A2
+     - the locked ``spi`` run writes the reserved ``BB_PERIOD`` 5 (6,400-cycle symbols) in mode B and expects ``UNDERRUN`` to read exactly 1,280; a mode-B transform over about 6,398 cycles would be cut by the next ``sym_strobe`` and ``UNDERRUN`` would read about 5,120, so the plan's 32,768-cycle budget was not the binding one
+     - high
+     - the specification states the binding case; the IFFT is unchanged in release 2.0, and any later change to it keeps a mode-B transform within 6,398 cycles
+     - TBD-A2
+   * - S1
+     - ``[[allow]]`` entries for ``spare_*`` under ``constant_output`` or ``unread_input`` would match no finding, since those concern the chip's own ports, and an entry that matches nothing fails ``structure``
+     - high
+     - the spares get no ``[[allow]]`` entry; the specification gives their reason
+     - TBD-S1
+   * - S2
+     - a spare flop tied off in the base cannot be used in metal alone: its clock would need a ninth load on a full clock leaf (the flow fills leaves, scan-enable clusters and reset buffers to 8) and its reset a ninth load on a reset buffer, as release 1.1's ECO met on the SPI reset; a spare buffer in its clock path would shift it a tree level against 0.060 ns of hold margin
+     - high
+     - each spare flop is clocked from its area's group clock gate and reset by the local unit reset in the base, with D, SCD and SCE tied low, off the chains, so the tree, the reset buffering and the repairs are built with those loads; two spare buffers per cluster
+     - TBD-S2
+   * - S3
+     - the lock now holds release 1.1's bench, and both release commits carry release 1.0's ``tb/``, so ``lock`` fails in the project's folder and ``make signoff-eco`` stops at its first ``--only lock`` step
+     - medium
+     - past releases are rebuilt in a clean checkout outside the project's folder, where ``lock`` is not applicable; their ``lock`` results stand in their release records (``runs/release-1.0.rst``, ``runs/eco-offset-binary.rst``), and the README gives the commands
+     - TBD-S3
+   * - S4
+     - removing the ECO's folder would break ``make`` and CI: the Makefile includes its make file, CI runs its unit and bench steps, a self-test case reads its DAC-stage script, and the hand-off has an ECO option
+     - medium
+     - all of them left main in the change that folded the ECO into the RTL (commit 78ee8a4)
+     - TBD-S4

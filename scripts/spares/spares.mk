@@ -1,16 +1,23 @@
-# spare cells: the listing with its checks, and the die with the spares marked
+# spare cells: the listing with its checks, the routed die with the spares
+# marked, and the DAC stage with its grid and wiring
 SPARES_DIR ?= build/spares
 SPARES_PLACED ?= build/flow/place.odb
+# the DAC stage along the east core edge, um
+DAC_STAGE_AREA = 2740 1790 2960 2620
 
 .PHONY: spares
 
 spares:
 	@mkdir -p $(SPARES_DIR)
 	openroad -python -no_splash -exit scripts/spares/list.py $(DATABASE) $(SPARES_PLACED) $(SPARES_DIR)
-	QT_QPA_PLATFORM=offscreen SPARES_DB=$(DATABASE) SPARES_IMAGE=$(CURDIR)/$(SPARES_DIR)/spares.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(DATABASE) IMAGE_FILE=$(abspath $(SPARES_DIR))/routed_spares.png \
 	    openroad -no_splash -exit scripts/spares/image.tcl > $(SPARES_DIR)/image.log 2>&1 \
 	    || { tail -5 $(SPARES_DIR)/image.log; false; }
-	@echo "spares: $(SPARES_DIR)/spares.tsv, clusters.tsv and spares.png"
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(DATABASE) IMAGE_FILE=$(abspath $(SPARES_DIR))/dac_stage.png \
+	    IMAGE_AREA='$(DAC_STAGE_AREA)' IMAGE_RESOLUTION=0.4 \
+	    openroad -no_splash -exit scripts/spares/image.tcl > $(SPARES_DIR)/image_dac.log 2>&1 \
+	    || { tail -5 $(SPARES_DIR)/image_dac.log; false; }
+	@echo "spares: $(SPARES_DIR)/spares.tsv, clusters.tsv, routed_spares.png and dac_stage.png"
 
 # Fitness trial, not part of a release: one spare NAND2 and one spare flop
 # joined to nets beside their cluster in metal only on a copy of the final
