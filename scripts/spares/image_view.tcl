@@ -14,12 +14,14 @@ if {[info exists ::env(IMAGE_AREA)]} {
 } else {
     gui::set_display_controls "Layers/TopMetal*" visible false
     gui::set_display_controls "Layers/Metal1" visible false
+    # Metal4 is drawn in the highlight's colour, so it is left out
+    gui::set_display_controls "Layers/Metal4" visible false
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     set count 0
     foreach inst [$block getInsts] {
         if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
-        gui::highlight_inst [$inst getName] 0
+        gui::highlight_inst [$inst getName] 1
         set clusters($cluster) 1
         incr count
     }
