@@ -114,6 +114,8 @@ expect spares_output_used fail '^FAIL spare_02_buf_0/X: output drives 1 pins' \
   openroad -python -no_splash -exit scripts/spares/list.py "$log/spares_broken.odb" "$spares_db" "$log/spares_output_used"
 expect spares_reset_open fail '^FAIL spare_03_dff_0/RESET_B: no reset drives it' \
   openroad -python -no_splash -exit scripts/spares/list.py "$log/spares_broken.odb" "$spares_db" "$log/spares_reset_open"
+expect spares_supply_open fail '^FAIL spare_04_inv_0/VDD: on no power net' \
+  openroad -python -no_splash -exit scripts/spares/list.py "$log/spares_broken.odb" "$spares_db" "$log/spares_supply_open"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

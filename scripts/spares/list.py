@@ -6,7 +6,7 @@ Run by `make spares` through `openroad -python`:
 For every spare_* cell it writes its type, place, tie cell, clock leaf (the
 net at its clock pin, that net's driver and sink count) and reset net to
 OUT_DIR/spares.tsv, and one row per cluster to OUT_DIR/clusters.tsv. It
-fails (exit 1) when a spare is not LOCKED, moved or changed its cell since
+fails (exit 1) when a spare is not LOCKED, has a supply pin on no supply net, moved or changed its cell since
 PLACE.odb, lacks a cell of the cluster's mix, has an input that no tie cell
 drives, a tie cell with more than eight inputs, a gate output that drives
 anything, a flop whose clock does not come from a group clock gate through
@@ -135,6 +135,12 @@ def main():
             other, x0, y0, x1, y1 = keepout
             if box.xMin() < x1 and x0 < box.xMax() and box.yMin() < y1 and y0 < box.yMax():
                 fail(f"{name}: inside the keep-out of {other}")
+        for iterm in inst.getITerms():
+            sig = iterm.getMTerm().getSigType()
+            if sig in ("POWER", "GROUND"):
+                net = iterm.getNet()
+                if net is None or net.getSigType() != sig:
+                    fail(f"{name}/{iterm.getMTerm().getName()}: on no {sig.lower()} net")
         tie = ""
         clock = ""
         reset = ""

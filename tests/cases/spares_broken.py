@@ -1,11 +1,12 @@
 """Writes a broken copy of a placed database for the spare-cell listing's
 self-test: run as `openroad -python spares_broken.py IN.odb OUT.odb`.
 
-Four faults, each of which `make spares` must report:
+Five faults, each of which `make spares` must report:
 - spare_00_nand2_0 is set PLACED instead of LOCKED
 - spare_01_inv_0 is moved by ten sites
 - spare_02_buf_0's output drives spare_02_buf_1's input (untied from its tie cell)
 - spare_03_dff_0's reset is disconnected
+- spare_04_inv_0's VDD pin is disconnected
 """
 import sys
 
@@ -41,5 +42,8 @@ net = odb.dbNet.create(block, "spare_02_broken")
 driver.findITerm("X").connect(net)
 load.findITerm("A").connect(net)
 inst("spare_03_dff_0").findITerm("RESET_B").disconnect()
+supply = inst("spare_04_inv_0")
+supply.setDoNotTouch(False)
+supply.findITerm("VDD").disconnect()
 odb.write_db(db, target)
 print(f"spares_broken: wrote {target}")
