@@ -8,6 +8,12 @@ detailed placement by ``flow/scripts/stitch.tcl``, which reads
 ``build/flow/place.odb`` and writes ``build/flow/stitch.odb`` and the chain
 list ``build/flow/scan_chains.txt``.
 
+The spare flops (from release 2.0, see the specification) are scan flops
+behind the group clock gates too, but they are not functional registers:
+the stitch skips every ``spare_*`` flop by name and gives it no scan tie,
+since its D, SCD and SCE pins are already tied low. They are on no chain,
+and the chain and group figures below count the real logic only.
+
 Ports
 -----
 

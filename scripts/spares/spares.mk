@@ -22,11 +22,14 @@ spares:
 # Fitness trial, not part of a release: one spare NAND2 and one spare flop
 # joined to nets beside their cluster in metal only on a copy of the final
 # database, its GDS, and sign-off's frozen, routing and DRC checks against
-# the base (signoff/barberry_exc_spare_trial.toml).
+# the base (signoff/barberry_exc_spare_trial.toml), at four threads so that
+# it can run beside sign-off.
 SPARE_TRIAL_DIR = build/spare_trial
 
 .PHONY: spare-trial
 
+spare-trial: FLOW_THREADS = 4
+spare-trial: SIGNOFF_CORES = 4
 spare-trial:
 	@rm -rf $(SPARE_TRIAL_DIR) && mkdir -p $(SPARE_TRIAL_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spares/trial.tcl RUN_LOG_NAME_STEM=spare_trial \

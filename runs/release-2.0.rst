@@ -1,0 +1,179 @@
+Release 2.0: a new base with spare cells
+========================================
+
+Release 2.0 is built from RTL again. Release 1.1's function (``CTRL`` bit
+1, ``OFFSET_BINARY``) is part of the sources, the core holds spare cells
+for metal-only fixes, and the flow constraint that timed the tester's scan
+enable into the SPI registers against ``spi_sclk`` is put right. The die,
+floorplan, pads, supply grid and DAC stage are those of release 1.0.
+
+What changed and why
+--------------------
+
+- Sources (commit 78ee8a4). The ECO's RTL, model, unit-test and bench
+  patches are applied to ``rtl/``, ``model/``, ``tests/units/``, ``tb/``
+  and ``design.json``, so no patch has to be carried; the lock holds
+  release 1.1's bench. ``make vectors`` with the merged model rewrote
+  ``tests/cases/*.hex`` byte for byte; ``make units`` (every unit test) and
+  ``make bench`` (3 of 3, twelve runs) passed. The ECO's folder, its
+  configuration, make file, CI steps, self-test case and hand-off option
+  left main in the same commit.
+- Spare cells (commits 90333f3 and 2844062): 38 clusters placed after
+  global placement, as the floorplan chapter derives. A later fix can then
+  be made in the metal layers alone, without new base layers.
+- The flow SDC (commit 90333f3): a false path from ``core_clk`` through
+  ``strm_valid`` to ``spi_sclk``. In test mode the SPI registers take the
+  group clock through the SPI clock multiplexer, whose test input the flow
+  SDC disables, and ``shift.sdc`` times that path for sign-off; against
+  ``spi_sclk`` the scan enable's ``core_clk`` input delay met the crossing's
+  bound instead, a path that no mode has (-0.188 ns at global route in
+  release 1.0). At global route of this base, ``report_checks -from
+  strm_valid -to [get_clocks spi_sclk]`` finds no path; the scan enable's
+  path into the SPI registers' own ``core_clk`` register ``cfg_bb_period``
+  reads +1.769 ns.
+- A second electrical repair after legalization in the placement stage
+  (commit 90333f3), and a repair on the extracted wires in the ECO stage's
+  last step (commit 2844062), each for a miss found on the way (below).
+
+The IFFT is unchanged (design review A2: the locked ``spi`` run binds a
+mode-B transform to about 6,398 cycles), and the RTL is otherwise as
+frozen.
+
+The spare cells
+---------------
+
+``flow/scripts/spares.tcl`` adds them in the placement stage, after global
+placement and before electrical repair; the floorplan chapter derives the
+count and the places. After global placement the design has 52,895 logic
+cells, which gives round(0.01 x 52,895 / 14) = 38 clusters.
+
+========================= =========================================== =======
+cell                      function                                    count
+========================= =========================================== =======
+``sg13g2_nand2_1``        NAND2, two a cluster                        76
+``sg13g2_nor2_1``         NOR2, two a cluster                         76
+``sg13g2_inv_1``          inverter, two a cluster                     76
+``sg13g2_xor2_1``         XOR2                                        38
+``sg13g2_mux2_1``         MUX2                                        38
+``sg13g2_a21oi_1``        AOI21                                       38
+``sg13g2_o21ai_1``        OAI21                                       38
+``sg13g2_buf_1``          buffer, two a cluster                       76
+``sg13g2_sdfrbpq_1``      scan flop with reset, two a cluster         76
+``sg13g2_tielo``          tie cell, four a cluster (29 inputs)        152
+========================= =========================================== =======
+
+532 spare cells and 152 tie cells take 9,928 um2. Each gate and flop has
+the drive strength that the design uses most (size 1 in every family);
+buffers, which only repair adds, take size 1, the size of 4,815 of the
+6,345 buffers in release 1.0's final database.
+
+Eight clusters sit at the control logic, each at the median of its unit's
+registers after global placement; 30 are spread over the cell area, each at
+the grid point farthest from every cluster before it. Each spare flop takes
+the clock of the group clock gate, and the reset, of the functional
+register nearest its cluster's point. The places are those written to
+``build/flow/spares.txt`` and read back from the final database by ``make
+spares`` (the centre of each cluster's cells):
+
+======== ====== ====== ========= ===== =============
+cluster  x (um) y (um) place     group reset
+======== ====== ====== ========= ===== =============
+spare_00 1733   2041   spi_regs  2     grst_n[2]
+spare_01 1614   1842   frame_tmr 0     unit_rst_n[0]
+spare_02 899    1877   mlc_enc   0     unit_rst_n[0]
+spare_03 1314   1967   cell_ilv  1     unit_rst_n[1]
+spare_04 1401   1802   frame_bld 3     unit_rst_n[3]
+spare_05 1139   902    ifft      0     unit_rst_n[0]
+spare_06 1563   2100   mbist     2     grst_n[2]
+spare_07 1720   2170   jtag_tap  2     grst_n[2]
+spare_08 2706   1144   spread    2     unit_rst_n[2]
+spare_09 426    2469   spread    1     unit_rst_n[1]
+spare_10 2026   747    spread    0     unit_rst_n[0]
+spare_11 2547   1904   spread    3     unit_rst_n[3]
+spare_12 2107   1506   spread    2     unit_rst_n[2]
+spare_13 1666   1105   spread    1     unit_rst_n[1]
+spare_14 2267   2185   spread    3     unit_rst_n[3]
+spare_15 1106   1545   spread    0     unit_rst_n[0]
+spare_16 746    2267   spread    3     unit_rst_n[3]
+spare_17 1506   747    spread    1     unit_rst_n[1]
+spare_18 2226   1065   spread    2     unit_rst_n[2]
+spare_19 2507   784    spread    2     unit_rst_n[2]
+spare_20 2786   1624   spread    2     unit_rst_n[2]
+spare_21 2067   1903   spread    3     unit_rst_n[3]
+spare_22 2386   1345   spread    2     unit_rst_n[2]
+spare_23 866    1065   spread    0     unit_rst_n[0]
+spare_24 1746   1545   spread    1     unit_rst_n[1]
+spare_25 2308   1703   spread    2     unit_rst_n[2]
+spare_26 1306   1106   spread    2     unit_rst_n[2]
+spare_27 1786   865    spread    0     unit_rst_n[0]
+spare_28 946    746    spread    0     unit_rst_n[0]
+spare_29 826    1624   spread    0     unit_rst_n[0]
+spare_30 466    2184   spread    1     unit_rst_n[1]
+spare_31 1866   1745   spread    1     unit_rst_n[1]
+spare_32 1946   1028   spread    1     unit_rst_n[1]
+spare_33 2067   1226   spread    1     unit_rst_n[1]
+spare_34 2506   1545   spread    2     unit_rst_n[2]
+spare_35 1226   2184   spread    1     unit_rst_n[1]
+spare_36 1986   2146   spread    3     unit_rst_n[3]
+spare_37 1426   1546   spread    3     unit_rst_n[3]
+======== ====== ====== ========= ===== =============
+
+What failed on the way
+----------------------
+
+Each of these stopped a run or failed a check, and was fixed at its cause
+before the run recorded below.
+
+- CI of commit 78ee8a4 (the merged sources, before the spares): 19 passed,
+  1 failed. ``make placement-timing`` read -0.584 ns against the bound of
+  -0.579 ns on the SPI output path (``shift_out[31]`` to ``spi_miso``). The
+  merged RTL placed differently from release 1.0: global placement had put
+  the inverter that drives the ``spi_miso`` pad in the channel above the
+  SRAM row by the pad, and legalization moved it 267 um along that channel,
+  so the NAND ahead of it drove 0.245 pF at a 2.27 ns slew, over the
+  2.51 ns limit less the 20% margin. Legalization moved other pad-side
+  cells by up to 619 um. The placement stage now repairs once more after
+  legalization: +0.577 ns, 4 of 4 within the bound, and CI of commit
+  90333f3 passed, 20 of 20, in 23 minutes.
+- The first placement with spares stopped in ``spares.tcl``: before repair
+  the design has no buffer, so the most-used buffer size could not be read.
+  Buffers take size 1, the size of most buffers in release 1.0's final
+  database.
+- Sign-off of the first database (flow of commit 90333f3, variant func,
+  ``--record``) ended SIGNOFF FAIL with 26 passed and three failed:
+
+  - ``grid`` and ``ir``: 1,216 supply pins of the 608 spare gates and tie
+    cells were on no supply net, since ``global_connect`` leaves
+    ``dont_touch`` cells alone and they were made ``dont_touch`` first.
+    ``spares.tcl`` now connects them before; ``make spares`` checks every
+    spare's supply pins (it reports the 1,216 on that database) and the
+    checks' self-test has a broken case for it.
+  - ``electrical``: 2.607 ns at the slow corner (limit 2.507 ns) on a frame
+    builder net driven by an ``sg13g2_o21ai_1``, which has no stronger
+    size; the router had taken the net round the SRAM rows. The ECO stage's
+    last step (``mend``) checked only capacitance on the extracted wires.
+
+  Everything else passed in that run, ``structure``, ``equiv``, ``rtl``,
+  ``lvs``, ``drc`` and ``gatesim`` among them, with the 684 spare cells in
+  place and no ``[[allow]]`` entry for them (design review S1). The flow
+  ran again from placement (commit 2844062); the places of all 38 clusters
+  came out the same.
+- The first fix of the slew miss did not work. Commit 2844062 ran
+  ``repair_design`` at a 10% margin in ``mend``, but ``repair_design``
+  reads no extracted parasitics (``EST-0027``, wire load models): it
+  buffered one other net and left this one, and sign-off of that database
+  (variant func) failed ``electrical`` again with the same 2.607 ns, with
+  28 of 29 checks passed (``grid`` and ``ir`` now pass). ``mend`` now reads
+  the slews itself on the extracted wires: a driver over the limit less
+  10% takes the next stronger size of its family, or, where the family has
+  none, an ``sg13g2_buf_4`` at its place takes over its loads. It found the
+  frame builder net (2.890 ns on the flow's extraction) and one IFFT net
+  (2.314 ns), both driven by ``sg13g2_o21ai_1``, and inserted two buffers.
+  Since the steps of the ECO stage before ``mend`` have the same inputs,
+  ``mend`` alone was run on that stage's ``eco_route.odb`` and the stage's
+  stamp written as make computes it (make then found the stage's inputs
+  unchanged); ``final`` ran through make.
+- The variant shift of that sign-off ran beside variant func and the spare
+  cells' fitness trial, whose DRC run took the rest of the memory; the
+  out-of-memory killer stopped it (exit 137). The variants now run one
+  after the other, and nothing large runs beside two variants.
