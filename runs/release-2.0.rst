@@ -118,6 +118,39 @@ spare_36 1986   2146   spread    3     unit_rst_n[3]
 spare_37 1426   1546   spread    3     unit_rst_n[3]
 ======== ====== ====== ========= ===== =============
 
+Fitness trial
+-------------
+
+Not part of the release: ``make spare-trial`` (``scripts/spares/trial.tcl``)
+on a copy of the final database of commit 2844062, at four threads beside
+sign-off. The spare NAND2 ``spare_00_nand2_0`` of the cluster by the SPI
+registers took, on its inputs, the two signal nets driven nearest to it
+(``u_core/u_collar_fft1/_117_``, driver 4.3 um away, and
+``u_core/u_spi_regs/_0007_``, 8.6 um away) in place of its tie, and its
+output went to the D pin of ``spare_00_dff_0``, whose Q stays open, so the
+chip's function is unchanged. Only the touched nets lost their wires (the
+two nets, the new net and two tie nets); global and detailed routing ran
+incrementally, with 0 router violations after 4 min 44 s and 0 antenna
+violations. The GDS was made as the flow makes it, and ``signoff run
+signoff/barberry_exc_spare_trial.toml --only frozen,routing,drc`` (its own
+``--out``), whose ``[frozen]`` keeps ``base_layers``, ``ports``, ``pins``,
+``pin_order`` and ``outline`` from the base, gave:
+
+========== ============================================================
+check      result
+========== ============================================================
+frozen     5 of 5 passed: 0 cells added, removed, moved or resized;
+           ``base_layers`` the same (cells, places and fill)
+routing    6 of 6 passed: 0 router violations; 21 nets routed again
+           (the five touched and 16 neighbours that the router moved)
+drc        3 of 3 passed: 0 markers
+========== ============================================================
+
+The verdict is SIGNOFF PARTIAL, as for any ``--only`` run. Nothing failed,
+so the base needed no change for it. The trial ran on the database before
+the last ``mend`` fix (two buffers added, see below); it was not run again
+on the final database.
+
 What failed on the way
 ----------------------
 

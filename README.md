@@ -181,6 +181,8 @@ does not contain. `bash .ci/run` installs the Debian packages that it uses.
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode) |
 | `make pinout` | the pinout of the routed database in `build/pinout.rst`, compared with `doc/pinout.rst`; `PINOUT_FILE=doc/pinout.rst` rewrites that file |
 | `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing`, `make fill-timing` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins, timing with the fill) |
+| `make spares` | every spare cell of the final database with its type, place, tie cell, clock leaf and reset, checked (locked, unmoved and unresized since placement, inputs tied, outputs open, supply pins joined, clock from a group clock gate, reset driven, outside the keep-outs), and pictures of the routed die with the spares marked and of the DAC stage |
+| `make spare-trial` | the fitness trial of the spares, not part of a release: one spare NAND2 and one spare flop wired in metal only on a copy of the final database, and `signoff run --only frozen,routing,drc` on it with `signoff/barberry_exc_spare_trial.toml` |
 | `make mutant-proofs` | the unit proof for a mutant that no port can see, and two broken mutations that it must reject |
 
 `build/` holds every result and is not part of the repository. On the build machine (15
@@ -244,9 +246,11 @@ These weaknesses are known and written down:
   machine's speed varies, but the plan's figure is not met. Sign-off passes
   with a note. The `workload` run (12 to 16 s), which must run at the real
   rate to reach its power window, is the largest share.
-- The flow SDC still times the tester's scan enable into the SPI registers
-  against `spi_sclk`, a path that exists only in test mode on `core_clk`
-  and that no sign-off mode times; global route ends at -0.188 ns on it.
+- Releases 1.0 and 1.1: the flow SDC timed the tester's scan enable into
+  the SPI registers against `spi_sclk`, a path that exists only in test
+  mode on `core_clk` and that no sign-off mode times; global route ended at
+  -0.188 ns on it. From commit 90333f3 a false path removes it (no such
+  path at global route of the spare-cell base).
 - Two mutants that sign-off draws cannot be seen at the chip's ports: the
   encoder's last-cell mask bit 5, which its unit test catches, and the cell
   interleaver's `write_start`, which `make mutant-proofs` shows cannot act.
