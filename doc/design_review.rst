@@ -308,29 +308,29 @@ release 1.1's ECO.
      - the area cut rested on four kernels, four twiddle units and four multipliers in the IFFT engine, but the RTL has one of each (``u_kernel``, ``u_twiddle``, ``u_cmul``, one output per cycle); "kernel 0 to 3" in the engine table are pipeline stages. The cut would remove nothing, and on the planned 3,190 um die release 1.1's cells give 56.8% utilization
      - high
      - a count of the IFFT's parts by a generic mapping (table about 1,000 cells, kernel and multiplier about 4,200 each, gather buffer and sequencer about 3,100, bank side about 1,600) found no area that the throughput does not need; the area job was dropped and the outline stays 3,250 um square
-     - TBD-A1
+     - sign-off ``size`` (62,505 synthesized cells) and ``make measure`` (54.2% utilization on the 3,250 um die) of the release 2.0 base, in-place run of commit b1f506f
    * - A2
      - the locked ``spi`` run writes the reserved ``BB_PERIOD`` 5 (6,400-cycle symbols) in mode B and expects ``UNDERRUN`` to read exactly 1,280; a mode-B transform over about 6,398 cycles would be cut by the next ``sym_strobe`` and ``UNDERRUN`` would read about 5,120, so the plan's 32,768-cycle budget was not the binding one
      - high
      - the specification states the binding case; the IFFT is unchanged in release 2.0, and any later change to it keeps a mode-B transform within 6,398 cycles
-     - TBD-A2
+     - the locked ``spi`` run in sign-off ``bench`` of the release 2.0 base (18 of 18 items, variant func, in-place run of commit b1f506f); the IFFT is unchanged
    * - S1
      - ``[[allow]]`` entries for ``spare_*`` under ``constant_output`` or ``unread_input`` would match no finding, since those concern the chip's own ports, and an entry that matches nothing fails ``structure``
      - high
      - the spares get no ``[[allow]]`` entry; the specification gives their reason
-     - TBD-S1
+     - sign-off ``structure`` of the release 2.0 base with the 684 spare and tie cells: 7 of 7 passed in the runs of commits 90333f3, 2844062 and b1f506f
    * - S2
      - a spare flop tied off in the base cannot be used in metal alone: its clock would need a ninth load on a full clock leaf (the flow fills leaves, scan-enable clusters and reset buffers to 8) and its reset a ninth load on a reset buffer, as release 1.1's ECO met on the SPI reset; a spare buffer in its clock path would shift it a tree level against 0.060 ns of hold margin
      - high
      - each spare flop is clocked from its area's group clock gate and reset by the local unit reset in the base, with D, SCD and SCE tied low, off the chains, so the tree, the reset buffering and the repairs are built with those loads; two spare buffers per cluster
-     - TBD-S2
+     - ``make spares`` on the final database of commit b1f506f (76 spare flops on clock leaves of 3 to 8 sinks under the four group gates, each reset by a unit reset; 0 failed), and sign-off ``electrical`` (37 of 37) and ``clocks`` (53 of 53), variant func
    * - S3
      - the lock now holds release 1.1's bench, and both release commits carry release 1.0's ``tb/``, so ``lock`` fails in the project's folder and ``make signoff-eco`` stops at its first ``--only lock`` step
      - medium
      - past releases are rebuilt in a clean checkout outside the project's folder, where ``lock`` is not applicable; their ``lock`` results stand in their release records (``runs/release-1.0.rst``, ``runs/eco-offset-binary.rst``), and the README gives the commands
-     - TBD-S3
+     - the README gives the commands; neither release was rebuilt after the lock changed, so their records of commits fa7c56a and 5000ab8 stand as they are
    * - S4
      - removing the ECO's folder would break ``make`` and CI: the Makefile includes its make file, CI runs its unit and bench steps, a self-test case reads its DAC-stage script, and the hand-off has an ECO option
      - medium
      - all of them left main in the change that folded the ECO into the RTL (commit 78ee8a4)
-     - TBD-S4
+     - ``bash .ci/run`` from a clean clone with an empty HOME: at commit 78ee8a4 19 passed and 1 failed (``make placement-timing``, -0.584 ns, a placement effect of the merged RTL, fixed at commit 90333f3); at commit 90333f3 20 passed, 0 failed

@@ -18,7 +18,10 @@ repair, and the growth after placement is the one measured through the
 clock tree stage. The areas below are from the flow run recorded in "Clock
 tree and global route" (commit 9083651). In the whole run of commit 65b5f84
 the cells after the ECO take 0.960 mm2, and ``make measure`` gives 54.0%
-utilization.
+utilization. Release 2.0 keeps the outline (3,250 um, the most that the
+die-area goal allows) and adds the spare cells below (9,928 um2):
+``make measure`` gives 54.2% on its final database (flow of commit
+b1f506f).
 
 =================================== =============== ==========================================
 quantity                            value           source

@@ -118,6 +118,62 @@ spare_36 1986   2146   spread    3     unit_rst_n[3]
 spare_37 1426   1546   spread    3     unit_rst_n[3]
 ======== ====== ====== ========= ===== =============
 
+The run
+-------
+
+The flow ran in the project's build folder at eight threads: synthesis to
+global route at commit 90333f3, from placement again at commit 2844062 (the
+spares' supply pins), the ECO stage's ``mend`` step and ``final`` again at
+commits e80f7f6 and b1f506f (see "What failed on the way"). Every other
+stage's inputs were unchanged, so its database is the one that make would
+build from a clean checkout of commit b1f506f; that checkout's run has not
+been made. Sign-off then ran variant func and variant shift one after the
+other at 14 jobs, each with ``--record`` (not ``--release``), then the
+power and IR runs of capture, BIST and the typical corner, and the project
+checks on the final database.
+
+============================== ============================================================
+run                            result
+============================== ============================================================
+sign-off, variant func         SIGNOFF PASS barberry_exc-func: 29 passed; not applicable:
+                               frozen, rebuilt, levels, faults, record (``--record`` wrote
+                               24 figures), 38 minutes
+``make measure``               17 passed, 0 failed
+``make scan-sim``              8 passed, 0 failed
+``make xcheck-netlist``        6 passed, 0 failed
+``make bist-sim``              2 passed, 0 failed
+``make dac-timing``            65 passed, 0 failed
+``make spares``                0 failed: 684 cells in 38 clusters, none moved or resized
+                               since placement; clock leaves of 3 to 8 sinks
+============================== ============================================================
+
+Setup and hold, worst of each mode and corner, from sign-off ``slack``
+(the func variant times all four modes):
+
+============================== ============================ =================================
+figure                         release 1.1 (commit 5000ab8) release 2.0 base (commit b1f506f)
+============================== ============================ =================================
+setup / hold, func, slow       +0.474 / +0.315 ns           +0.305 / +0.309 ns
+setup / hold, func, typical    +1.676 / +0.186 ns           +1.599 / +0.184 ns
+setup / hold, func, fast       +2.348 / +0.103 ns           +2.317 / +0.091 ns
+setup / hold, shift, slow      +1.019 / +0.324 ns           +0.576 / +0.335 ns
+setup / hold, shift, typical   +3.241 / +0.192 ns           +3.011 / +0.192 ns
+setup / hold, shift, fast      +3.796 / +0.101 ns           +3.660 / +0.092 ns
+setup / hold, capture, slow    +0.768 / +0.324 ns           +0.576 / +0.335 ns
+setup / hold, capture, typical +3.267 / +0.187 ns           +3.012 / +0.192 ns
+setup / hold, capture, fast    +4.287 / +0.060 ns           +4.231 / +0.092 ns
+setup / hold, bist, slow       +0.474 / +0.315 ns           +0.305 / +0.309 ns
+setup / hold, bist, typical    +1.676 / +0.186 ns           +1.599 / +0.184 ns
+setup / hold, bist, fast       +2.348 / +0.103 ns           +2.317 / +0.091 ns
+============================== ============================ =================================
+
+The worst setup path is the DAC window at ``dac_data[15]`` (+0.305 ns),
+then ``spi_miso`` (+0.316 ns); the worst hold is +0.091 ns (func and bist,
+fast corner). ``make dac-timing``: ``dac_data`` changes 1.221 to 3.470 ns
+after ``dac_clk`` at the slow corner and 0.305 to 1.427 ns at the fast one,
+inside 0 to 4.054 ns, with a setup margin of 0.265 ns and a hold margin of
+0.266 ns (ratio 1.00; release 1.0 and 1.1: 0.434 and 0.292 ns).
+
 Fitness trial
 -------------
 
@@ -206,7 +262,16 @@ before the run recorded below.
   ``mend`` alone was run on that stage's ``eco_route.odb`` and the stage's
   stamp written as make computes it (make then found the stage's inputs
   unchanged); ``final`` ran through make.
-- The variant shift of that sign-off ran beside variant func and the spare
+- Sign-off func of that database (commit e80f7f6) passed ``electrical``
+  (37 of 37) and ``grid``, but ``slack`` failed hold at the fast corner by
+  17 ps in func and bist: the buffer on the IFFT net, which read 2.314 ns,
+  under the limit but over it less 10%, sped up the path from
+  ``even_re_q[14]`` to the SRAM pin ``A_DIN[62]``. ``mend`` now works at a
+  5% margin, which the flow's extraction still covers (it read 2.890 ns
+  where sign-off read 2.607 ns on the frame builder net): only that net is
+  buffered. ``mend`` alone and ``final`` ran again (commit b1f506f), and the
+  sign-off run was stopped and started again on the new database.
+- The variant shift of the sign-off of commit 2844062 ran beside variant func and the spare
   cells' fitness trial, whose DRC run took the rest of the memory; the
   out-of-memory killer stopped it (exit 137). The variants now run one
   after the other, and nothing large runs beside two variants.

@@ -104,8 +104,9 @@ configuration, its make file, its two CI steps, its bad-input case and the
 hand-off's ECO option are gone. The locked files are now release 1.1's bench
 (`tb/` and `tests/cases/*.hex`) and the limits; the project keeps its own
 open items in `signoff/pending` and copies no `pending` file from the lock.
-The next base, release 2.0, is built from this RTL with spare cells; until
-it is declared, the figures below are those of releases 1.0 and 1.1.
+The next base, release 2.0, is built from this RTL with spare cells (below);
+until it is declared, the figures under "Targets and results" are those of
+releases 1.0 and 1.1.
 
 Releases 1.0 and 1.1 stay buildable from their commits, each in a clean
 checkout outside the project's folder (the lock beside the project now holds
@@ -117,6 +118,48 @@ results stand in `runs/release-1.0.rst` and `runs/eco-offset-binary.rst`):
     make signoff SIGNOFF_FLAGS=--release        # release 1.0, about 4 hours
     git clone <this repository> rel11 && cd rel11 && git checkout 5000ab8
     make signoff-eco SIGNOFF_FLAGS=--release    # release 1.1, about 4 hours
+
+### Release 2.0, the spare-cell base: built, not yet declared
+
+Release 2.0 is built from RTL again: release 1.1's function in the
+sources, 38 clusters of spare cells for metal-only fixes (532 spare cells
+and 152 tie cells, about 1% of the logic cells; the floorplan chapter
+derives their count and places, the specification states their purpose),
+and the flow SDC no longer times the tester's scan enable into the SPI
+registers against `spi_sclk` (no such path at global route). The die,
+floorplan, pads, grid and DAC stage are release 1.0's. `runs/release-2.0.rst`
+records the run, the spares' mix and map, the comparison with release 1.1,
+the fitness trial and what failed on the way.
+
+**Release 2.0 is not declared yet.** The flow of commit 2844062 built the
+base in the project's build folder, and both sign-off variants ran on it
+with `--record` (which wrote the new base's rows of `runs/signoff.csv`),
+not with `--release`; the clean-checkout run of `make signoff
+SIGNOFF_FLAGS=--release` that declares a release has not been made.
+In that run, variant func ended in SIGNOFF PASS (29 passed; not applicable:
+frozen, rebuilt, levels, faults, record), and `make measure` (17),
+`scan-sim` (8), `xcheck-netlist` (6), `bist-sim` (2), `dac-timing` (65)
+and `make spares` passed with 0 failed. @SHIFT@
+
+<img src="runs/release-2.0-routed.png" width="49%"> <img src="runs/release-2.0-dac-stage.png" width="20%">
+
+Release 2.0's routed die with the 684 spare and tie cells in yellow (Metal4
+is left out, since it is drawn in the same colour), and the DAC stage with
+the supply grid and its wiring, both drawn by `make spares`.
+
+| figure | release 1.1 (commit 5000ab8, release run) | release 2.0 base (commit b1f506f, in-place run) |
+|---|---|---|
+| setup, hold (worst over modes and corners) | +0.474 ns, +0.060 ns | +0.305 ns (DAC window, `dac_data[15]`), +0.091 ns |
+| DAC margins (slow setup, fast hold) | 0.434 ns, 0.292 ns | 0.265 ns, 0.266 ns (ratio 1.00) |
+| cells (synthesized), placed cells | 62,505, 65,311 | 62,505, 65,954 (684 spare and tie cells) |
+| cell area, utilization | 963,071 um2, 54.0% | 973,402 um2, 54.2% |
+| wire length | 3,379,226 um | 3,358,894 um |
+| core clock insertion delay (slow) | 3.005 ns | 2.910 ns |
+| clock-pin slew (typical) | 75.1 ps | 94.2 ps |
+| scan chains, groups | 701 to 713, 1.64% | 701 to 713 (1.71%), 1.64% |
+| hold-buffer area | 0.91% | 0.71% |
+| func power and IR, slow | 86.0 mW, 0.59% | 86.4 mW, 0.55% |
+@POWERROWS@
 
 ## Targets and results
 
