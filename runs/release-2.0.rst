@@ -145,7 +145,37 @@ sign-off, variant func         SIGNOFF PASS barberry_exc-func: 29 passed; not ap
 ``make dac-timing``            65 passed, 0 failed
 ``make spares``                0 failed: 684 cells in 38 clusters, none moved or resized
                                since placement; clock leaves of 3 to 8 sinks
+``make fill-timing``           **7 passed, 1 failed**: setup -0.210 ns at ``spi_miso``,
+                               func, slow corner, with the fill extracted as grounded
+                               metal (11.58% more wire capacitance); see below
+``make handoff``               15 of 15 views written, 0 failures
+``make pinout``                ``build/pinout.rst`` equals ``doc/pinout.rst`` but for its
+                               source line
+power and IR, capture, slow    105.1 mW, 0.74% on VDD: pass (2 of 2)
 ============================== ============================================================
+
+The miss of ``make fill-timing`` is open. The SPI output path
+(``shift_out[31]`` on the falling edge of ``spi_sclk`` to ``spi_miso``,
+half a period less the 40 ns output delay) runs about 1 mm from the SPI
+registers to the pad in this placement; sign-off reads it at +0.316 ns,
+and the fill's capacitance as an upper bound takes it to -0.210 ns.
+Release 1.0 placed that logic nearer the pad (+0.134 ns worst with the
+fill). It was found after the flow had ended and is not fixed in this run.
+
+Capture power. Release 1.0 drew 89.6 mW in the capture window, release 1.1
+94.0 mW, and this base 105.1 mW. Compared cell by cell with sign-off's
+instance power (``power/instances.tsv`` of each run), release 1.1's extra
+4.4 mW lies in two pads: ``dac_data[5]`` (+3.63 mW, one more change of the
+8 pF pad in the 23 ns window) and ``irq`` (+0.72 mW); the core rail moved
+by 0.05 mW. Chain 5, whose scan output is ``dac_data[5]``, is one flop
+longer in release 1.1 (the new ``CTRL`` flop), so the bench's pattern sits
+one place further along it; that is the likely cause, not traced further.
+In this base the pads draw 30.5 mW against release 1.0's 16.4 mW: five DAC
+pads change once more in the window and one once less (3.63 mW each), as
+the chains, stitched by place on a new placement, hold the bench's pattern
+in other flops; logic draws +3.7 mW, the SRAMs -2.9 mW, the clock tree
++0.3 mW and the spare flops' clock pins 0.23 mW. The drop stays 0.74%
+against the limit of 1.6%.
 
 Setup and hold, worst of each mode and corner, from sign-off ``slack``
 (the func variant times all four modes):

@@ -139,7 +139,12 @@ SIGNOFF_FLAGS=--release` that declares a release has not been made.
 In that run, variant func ended in SIGNOFF PASS (29 passed; not applicable:
 frozen, rebuilt, levels, faults, record), and `make measure` (17),
 `scan-sim` (8), `xcheck-netlist` (6), `bist-sim` (2), `dac-timing` (65)
-and `make spares` passed with 0 failed. @SHIFT@
+and `make spares` passed with 0 failed; `make handoff` wrote 15 of 15 views
+and `make pinout` found the pinout unchanged. **`make fill-timing` failed**
+(7 of 8): with the fill extracted as grounded metal the SPI output path
+reads -0.210 ns at `spi_miso` (+0.316 ns in sign-off without the fill),
+since this placement runs that path about 1 mm to its pad; it is open.
+@SHIFT@
 
 <img src="runs/release-2.0-routed.png" width="49%"> <img src="runs/release-2.0-dac-stage.png" width="20%">
 
@@ -272,6 +277,27 @@ review row P9).
 6d117c2, the root net of the DAC registers' clock group rerouted by the
 ECO's detailed router, is closed: the route step holds the wires of the
 DAC stage, and `make eco-dac-stage` passed at commit 5000ab8.
+
+Open for release 2.0 (the spare-cell base of commit b1f506f):
+
+- Release 2.0 is not declared: the clean-checkout run of `make signoff
+  SIGNOFF_FLAGS=--release` has not been made; the base was built and signed
+  off in the project's build folder with `--record`.
+- `make fill-timing` fails on the base: -0.210 ns at `spi_miso` (func, slow
+  corner) with the fill as grounded metal, where sign-off reads +0.316 ns.
+  The SPI output logic lies about 1 mm from its pad in this placement.
+- The flow's ECO stage was not rerun whole after its `mend` step changed:
+  `mend` alone ran on the stage's `eco_route.odb`, whose inputs had not
+  changed, and the stage's stamp was written as make computes it
+  (`runs/release-2.0.rst`). The clean-checkout run will build the stage
+  whole.
+- The spare cells' fitness trial passed on the database of commit 2844062,
+  before the last two `mend` changes (two and then one buffer); it was not
+  run again on the final database.
+- The capture window draws 105.1 mW (release 1.0: 89.6 mW), 14.2 mW of it
+  more on the pads: DAC pads that change once more in the 23 ns window as
+  the bench's scan pattern lands in other flops of the new chains. The
+  drop, 0.74%, is inside the limit.
 
 These weaknesses are known and written down:
 
