@@ -239,7 +239,13 @@ cores, 48 GB) `bash .ci/run` took 20 minutes from a clean clone of commit
 at commit f76a3bd). With the two CI steps of the ECO (`make eco-units eco-bench`), `bash
 .ci/run` took 27 minutes from a clean clone of commit 5000ab8 with an empty
 HOME, beside the flow of the clean-checkout run, and ended with exit 0 and
-`22 passed, 0 failed`. In the
+`22 passed, 0 failed`. The ECO's two steps left with its folder at commit 78ee8a4,
+where `bash .ci/run` ended with `19 passed, 1 failed` (the placement
+timing of the merged RTL, -0.584 ns against -0.579 ns); at commit 90333f3,
+with the spare cells and the second repair after legalization, it ended
+with exit 0 and `20 passed, 0 failed` after 23 minutes, and at commit
+6548bc8 (the release 2.0 base's record) with exit 0 and `20 passed, 0
+failed` after 17 minutes, beside sign-off's variant shift. In the
 release run of commit fa7c56a, `make signoff` from an empty build folder
 took 235 minutes: the flow from synthesis to the GDS 62 minutes at eight
 threads, the variants func and shift 53 minutes each, the four power runs
