@@ -138,6 +138,8 @@ run                            result
 sign-off, variant func         SIGNOFF PASS barberry_exc-func: 29 passed; not applicable:
                                frozen, rebuilt, levels, faults, record (``--record`` wrote
                                24 figures), 38 minutes
+sign-off, variant shift        SIGNOFF PASS barberry_exc-shift: 29 passed; the same list
+                               not applicable; 37 minutes
 ``make measure``               17 passed, 0 failed
 ``make scan-sim``              8 passed, 0 failed
 ``make xcheck-netlist``        6 passed, 0 failed
@@ -196,6 +198,38 @@ setup / hold, bist, slow       +0.474 / +0.315 ns           +0.305 / +0.309 ns
 setup / hold, bist, typical    +1.676 / +0.186 ns           +1.599 / +0.184 ns
 setup / hold, bist, fast       +2.348 / +0.103 ns           +2.317 / +0.091 ns
 ============================== ============================ =================================
+
+Power and IR drop on VDD (sign-off ``power`` and ``ir``; all pass):
+
+================ ========================= =========================
+mode, corner     release 1.1               release 2.0 base
+================ ========================= =========================
+func, slow       86.0 mW, 0.59%            86.4 mW, 0.55%
+shift, slow      38.0 mW, 0.23%            38.1 mW, 0.22%
+capture, slow    94.0 mW, 0.75%            105.1 mW, 0.74%
+bist, slow       81.7 mW, 0.73%            82.0 mW, 0.73%
+func, typical    106.5 mW, 0.59%           107.0 mW, 0.56%
+================ ========================= =========================
+
+Beside release 1.1:
+
+========================================= ===================== ======================
+figure                                    release 1.1           release 2.0 base
+========================================= ===================== ======================
+cells synthesized, placed                 62,505, 65,311        62,505, 65,954
+spare and tie cells                       none                  532 and 152 (9,928 um2)
+cell area, utilization                    963,071 um2, 54.0%    973,402 um2, 54.2%
+wire length                               3,379,226 um          3,358,894 um
+core clock insertion delay, slow          3.005 ns              2.910 ns
+clock-pin slew, typical                   75.1 ps               94.2 ps
+scan chains, groups                       701 to 713, 1.64%     701 to 713 (1.71%), 1.64%
+hold-buffer area                          0.91%                 0.71%
+DAC margins, slow setup and fast hold     0.434, 0.292 ns       0.265, 0.266 ns
+run time                                  228 min, clean        flow about 90 min at
+                                          checkout, both        eight threads; sign-off
+                                          variants side by side 38 + 37 min at 14 jobs,
+                                                                one after the other
+========================================= ===================== ======================
 
 The worst setup path is the DAC window at ``dac_data[15]`` (+0.305 ns),
 then ``spi_miso`` (+0.316 ns); the worst hold is +0.091 ns (func and bist,

@@ -131,8 +131,9 @@ floorplan, pads, grid and DAC stage are release 1.0's. `runs/release-2.0.rst`
 records the run, the spares' mix and map, the comparison with release 1.1,
 the fitness trial and what failed on the way.
 
-**Release 2.0 is not declared yet.** The flow of commit 2844062 built the
-base in the project's build folder, and both sign-off variants ran on it
+**Release 2.0 is not declared yet.** The flow of commit b1f506f built the
+base in the project's build folder (`runs/release-2.0.rst` says which
+stages ran at which commit), and both sign-off variants ran on it
 with `--record` (which wrote the new base's rows of `runs/signoff.csv`),
 not with `--release`; the clean-checkout run of `make signoff
 SIGNOFF_FLAGS=--release` that declares a release has not been made.
@@ -144,7 +145,9 @@ and `make pinout` found the pinout unchanged. **`make fill-timing` failed**
 (7 of 8): with the fill extracted as grounded metal the SPI output path
 reads -0.210 ns at `spi_miso` (+0.316 ns in sign-off without the fill),
 since this placement runs that path about 1 mm to its pad; it is open.
-@SHIFT@
+Variant shift ended in SIGNOFF PASS too (29 passed, same not-applicable
+list); the power and IR runs of capture, BIST and the typical corner
+passed.
 
 <img src="runs/release-2.0-routed.png" width="49%"> <img src="runs/release-2.0-dac-stage.png" width="20%">
 
@@ -164,7 +167,11 @@ the supply grid and its wiring, both drawn by `make spares`.
 | scan chains, groups | 701 to 713, 1.64% | 701 to 713 (1.71%), 1.64% |
 | hold-buffer area | 0.91% | 0.71% |
 | func power and IR, slow | 86.0 mW, 0.59% | 86.4 mW, 0.55% |
-@POWERROWS@
+| shift power and IR, slow | 38.0 mW, 0.23% | 38.1 mW, 0.22% |
+| capture, BIST power and IR, slow | 94.0 mW 0.75%, 81.7 mW 0.73% | 105.1 mW 0.74%, 82.0 mW 0.73% |
+| func power and IR, typical | 106.5 mW, 0.59% | 107.0 mW, 0.56% |
+| sign-off verdicts | SIGNOFF PASS func and shift, `--release` | SIGNOFF PASS func and shift, `--record` (not a release run) |
+| `make fill-timing` | 8 of 8 (release 1.0: worst setup +0.134 ns) | 7 of 8: `spi_miso` -0.210 ns, open |
 
 ## Targets and results
 
