@@ -209,6 +209,7 @@ shift, slow      38.0 mW, 0.23%            38.1 mW, 0.22%
 capture, slow    94.0 mW, 0.75%            105.1 mW, 0.74%
 bist, slow       81.7 mW, 0.73%            82.0 mW, 0.73%
 func, typical    106.5 mW, 0.59%           107.0 mW, 0.56%
+shift, typical   45.9 mW, 0.22%            46.1 mW, 0.22%
 ================ ========================= =========================
 
 Beside release 1.1:

@@ -169,7 +169,7 @@ the supply grid and its wiring, both drawn by `make spares`.
 | func power and IR, slow | 86.0 mW, 0.59% | 86.4 mW, 0.55% |
 | shift power and IR, slow | 38.0 mW, 0.23% | 38.1 mW, 0.22% |
 | capture, BIST power and IR, slow | 94.0 mW 0.75%, 81.7 mW 0.73% | 105.1 mW 0.74%, 82.0 mW 0.73% |
-| func power and IR, typical | 106.5 mW, 0.59% | 107.0 mW, 0.56% |
+| func, shift power and IR, typical | 106.5 mW 0.59%, 45.9 mW 0.22% | 107.0 mW 0.56%, 46.1 mW 0.22% |
 | sign-off verdicts | SIGNOFF PASS func and shift, `--release` | SIGNOFF PASS func and shift, `--record` (not a release run) |
 | `make fill-timing` | 8 of 8 (release 1.0: worst setup +0.134 ns) | 7 of 8: `spi_miso` -0.210 ns, open |
 
