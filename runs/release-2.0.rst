@@ -32,8 +32,9 @@ What changed and why
   path into the SPI registers' own ``core_clk`` register ``cfg_bb_period``
   reads +1.769 ns.
 - A second electrical repair after legalization in the placement stage
-  (commit 90333f3), and a repair on the extracted wires in the ECO stage's
-  last step (commit 2844062), each for a miss found on the way (below).
+  (commit 90333f3), and a slew repair on the extracted wires in the ECO
+  stage's last step (commits e80f7f6 and b1f506f), each for a miss found on
+  the way (below).
 
 The IFFT is unchanged (design review A2: the locked ``spi`` run binds a
 mode-B transform to about 6,398 cycles), and the RTL is otherwise as
