@@ -129,7 +129,8 @@ SPI
 The port is an SPI slave in mode 0 (CPOL 0, CPHA 0). ``spi_mosi`` is sampled
 on the rising edge of ``spi_sclk`` and ``spi_miso`` changes after the falling
 edge, MSB first. ``spi_sclk`` is low while ``spi_cs_n`` falls and rises, has a
-period of at least 100 ns and is high and low for at least 40 ns each.
+period of at least 100 ns and is high for at least 40 ns and low for at least
+50 ns.
 ``spi_cs_n`` stays high for at least one ``spi_sclk`` period (100 ns) between
 frames, and it resets the shift state while high.
 
@@ -234,7 +235,8 @@ While ``TX_EN`` is 0 and after reset the frame timer is idle and the DAC is
 sent 0. With ``TX_EN`` at 1, the first super-frame pulse starts transmission at
 frame 0, symbol 0. A write of ``BB_PERIOD``, even of the value it holds, or a
 write that clears ``TX_EN`` stops transmission at once. The DAC is sent 0 from
-the third cycle after the write is applied, the timer is idle, and the half-band
+the second rising edge after the edge that applies the write, the timer is
+idle, and the half-band
 filter, CIC and NCO are cleared. Transmission resumes at the next super-frame
 pulse while ``TX_EN`` is 1. The encoder's blocks in hand and the interleaver's
 history are kept across the stop.
@@ -265,7 +267,7 @@ pulse                                  outcome                                  
 ====================================== ============================================================= =====================
 any, timer idle, ``TX_EN`` 0           ignored
 frame pulse, timer idle, ``TX_EN`` 1   ignored
-super-frame pulse, timer idle,         the timer starts at frame 0, symbol 0
+super-frame pulse, timer idle,         the timer starts at frame 0, symbol 0                         ALIGNED 1
 ``TX_EN`` 1
 on time, of the kind due               nothing changes                                               ALIGNED 1
 none when one is due                   the timer runs on                                             ALIGNED 0, SYNC_LOST
@@ -359,9 +361,10 @@ JTAG TAP
 --------
 
 The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
-register, which captures 0001. Test-Logic-Reset, entered by five cycles with
-``jtag_tms`` high or by ``jtag_trst_n``, selects IDCODE. There is no boundary
-scan register.
+register, which captures 0001. ``jtag_tck`` has a period of at least 100 ns
+and is high for at least 40 ns and low for at least 50 ns. Test-Logic-Reset,
+entered by five cycles with ``jtag_tms`` high or by ``jtag_trst_n``, selects
+IDCODE. There is no boundary scan register.
 
 ============ ======= ==================================================================================
 instruction  code    data register
@@ -518,7 +521,7 @@ outcome.
        transmitting
      - Both take effect. The format changes at the edge after the one that
        applies the write, and the pins show the idle code of the new format
-       from the third cycle after it is applied.
+       from the second edge after the one that applies it.
    * - CTRL, BB_PERIOD
      - ``BB_PERIOD`` write or ``TX_EN`` clear while transmitting
      - Transmission stops at once and resumes at the next super-frame pulse

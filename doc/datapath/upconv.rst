@@ -58,7 +58,9 @@ Each accepted sample x (``hb_valid`` high and no clear) is scaled once:
 
 M is 188, 214 and 244 for N = 4, 5 and 6. The setting is decoded from
 ``cfg_bb_period`` into a register every cycle, with the 1800 entry as its reset
-value, so a change of ``BB_PERIOD`` takes effect one cycle later. Scaling ahead of
+value, so a change of ``BB_PERIOD`` takes effect one cycle later.
+``cfg_bb_period`` may change only while ``tx_active`` is low or in the cycle
+before it falls. Scaling ahead of
 the combs adds only rounding noise at the input. Any error introduced between
 the combs and the integrators would be integrated without bound.
 
@@ -181,7 +183,8 @@ the run, and with a clear the output after the clear equals that of a fresh
 start.
 
 ``rst_i_n`` and ``rst_q_n`` act as a clear and return the decoded ``BB_PERIOD``
-setting to the 1800 entry. They are asserted together.
+setting to the 1800 entry. They are asserted together. ``hb_valid`` is low in
+the first cycle after ``rst_i_n`` and ``rst_q_n`` are released.
 
 Size
 ----
