@@ -47,6 +47,24 @@ functional case analysis holds this net at 0, so ``repair_design`` does not
 buffer it. Where placement has not already given it a tree, the stitch builds
 one from clusters of at most eight pins.
 
+Scan-enable timing
+------------------
+
+The tester changes ``strm_valid`` 4.63 ns into a core period (0 ns at the
+earliest). After a fall the capture pulse comes at the next core edge, and
+after a rise the first shift pulse. Mode shift holds the scan enable at 1;
+mode capture times it as data from that input delay to every chain flop's
+SCE pin, to the test enables (SCE) of the four group clock gates and to the
+stagger counter, at the slow and the fast corner: a change must arrive
+before the next core edge and must not reach a pin before the edge that it
+follows has passed. The falling-edge SPI flops take the scan enable at the
+falling edge of their group's pulse, so a change must reach them within
+half a core period of the edge that it follows, and a falling-edge flop
+whose group pulses in the period of a change takes the new value at that
+pulse's falling edge. The flow's ECO stage repairs setup and hold in mode
+capture, and ``make port-timing`` reports the worst path to each group of
+pins and counts the pins that ``strm_valid`` reaches.
+
 Membership
 ----------
 
@@ -171,16 +189,19 @@ and capture and changes it only while the clocks are stopped.
 Checks
 ------
 
-=================== ===========================================================
-command             checks
-=================== ===========================================================
-``make scan-sim``   shifts a random pattern through every chain in shift mode
-                    on the staggered group clocks and compares each scan
-                    output with its input delayed by the listed length
-``make measure``    counts chains and ports from the layout, the balance, open
-                    scan pins, chains without a port and clocks mixed in a
-                    chain
-=================== ===========================================================
+==================== ==========================================================
+command              checks
+==================== ==========================================================
+``make scan-sim``    shifts a random pattern through every chain in shift mode
+                     on the staggered group clocks and compares each scan
+                     output with its input delayed by the listed length
+``make measure``     counts chains and ports from the layout, the balance, open
+                     scan pins, chains without a port and clocks mixed in a
+                     chain
+``make port-timing`` times the scan enable in mode capture at both corners
+                     (and the SPI and TAP ports in mode func) and fails on a
+                     negative slack or a pin that ``strm_valid`` does not reach
+==================== ==========================================================
 
 ``make scan-sim`` takes ``DATABASE`` and ``SCAN_CHAINS`` on the make command
-line, and ``make measure`` takes ``DATABASE``.
+line, and ``make measure`` and ``make port-timing`` take ``DATABASE``.

@@ -251,6 +251,14 @@ clock               source                                  period              
                                                                                             {1+2g, 2+2g, 9+2g}
 =================== ======================================= =============================== =====================================
 
+``spi_sclk`` and ``jtag_tck`` are high for at least 40 ns and low for at least
+50 ns (:doc:`interface`). Their constraints take both phases at their
+shortest together, in a 90 ns period, so that the falling-edge outputs, the
+inputs that change after the falling edge and the paths from one edge to the
+other are timed with their smallest budgets, and the paths from an edge to
+the same edge of the next period with 10 ns less than any clock that the
+interface allows.
+
 Every core register sits behind exactly one of four group clock gates
 (``clk_gate``), so every flip-flop has the same gate depth. The gates are
 enabled in functional, capture and BIST modes. The insertion delay from the
@@ -304,13 +312,15 @@ func       0             stream valid                     0            ``core_cl
                                                                        ``dac_clk``
 shift      1             1 (scan enable)                  0            ``core_clk``, ``shift_clk0`` to ``shift_clk3``,
                                                                        ``jtag_tck``
-capture    1             0                                0            ``core_clk`` at every scanned register, ``jtag_tck``
+capture    1             0 at the capture pulse, timed    0            ``core_clk`` at every scanned register, ``jtag_tck``
 bist       0             stream valid                     1, from TAP  as func
 ========== ============= ================================ ============ ========================================================
 
 In test mode the muxes in ``clkrst`` replace ``strm_clk`` and ``spi_sclk`` by
 the group clocks, so every scanned register shifts and captures on
-``core_clk``.
+``core_clk``. Capture times ``strm_valid`` as data from the tester, so that its changes
+before and after the capture pulse are timed to every pin that the scan
+enable reaches (:doc:`scan`).
 
 Scan
 ----

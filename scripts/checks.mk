@@ -25,13 +25,17 @@ checks-selftest:
 SPEF_DIR ?= build/signoff/func/parasitics
 DAC_SPEF ?= $(firstword $(wildcard $(SPEF_DIR)/slow*.spef)) $(firstword $(wildcard $(SPEF_DIR)/fast*.spef))
 
-.PHONY: bist-sim dac-timing
+.PHONY: bist-sim dac-timing port-timing
 
 bist-sim:
 	bash scripts/bist_sim/run.sh $(DATABASE)
 
 dac-timing:
 	bash scripts/dac_timing/run.sh $(DATABASE) $(DAC_SPEF)
+
+# the SPI and TAP budgets from their clocks' edges, and the scan enable in capture
+port-timing:
+	bash scripts/port_timing/run.sh $(DATABASE) $(DAC_SPEF)
 
 # placed setup slack of every mode and corner within 5% of the period
 PLACE_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,build/flow/reports/place_$(mode)_$(corner).log))

@@ -84,6 +84,13 @@ expect dac_unbalanced fail '^FAIL margins unequal: setup 2\.[0-9]+ ns at the slo
   env MEASURE_TOP=dac_unbalanced DAC_SDC=tests/cases/dac_late_clock.sdc DAC_BUILD="$log/dac_unbalanced" \
   bash scripts/dac_timing/run.sh tests/cases/dac_unbalanced.v
 
+# SPI and TAP inputs from the rising edge and the scan enable held in
+# capture: the constraints before the falling-edge reference, on the placed
+# design with ideal clocks
+expect port_timing_rising_edge fail '^FAIL func slow in:spi_mosi setup: launched at spi_sclk:rise' \
+  env PORT_SDC_DIR=tests/cases/port_timing_rising_edge PORT_IDEAL=1 PORT_BUILD="$log/port_timing" \
+  bash scripts/port_timing/run.sh build/flow/place.odb
+
 # hand-off views, without parasitics and with none written
 expect handoff_no_spef fail 'no parasitics' \
   bash scripts/handoff/run.sh tests/cases/hold_heavy.v tests/cases/hold_heavy.v "$log/none" "$log/handoff"

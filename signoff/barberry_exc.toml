@@ -107,7 +107,7 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 4.63]
 
 [[timing.port]]
-name = ["strm_data*"]
+name = ["strm_data*", "strm_valid"]
 modes = ["capture"]
 input_ns = [0.0, 4.63]
 

@@ -32,7 +32,7 @@ scheme = "other"
 from = ["u_core.u_clkrst.g_group*.u_rst_sync.sync"]
 to = ["u_core.u_spi_regs.*"]
 modes = ["func", "bist"]
-reason = "the SPI shift side has no release synchronizer because spi_sclk stops between frames. spi_cs_n is high across the release of rst_n, and the first spi_sclk edge comes at least 60 ns after spi_cs_n falls (its 40 ns input budget in the 100 ns period), while the synchronized release follows rst_n by about two core cycles (23 ns)"
+reason = "the SPI shift side has no release synchronizer because spi_sclk stops between frames. spi_cs_n is high across the release of rst_n and for at least 3 core cycles after it (interface chapter, Resets), and no spi_sclk edge comes while it is high, while the synchronized release follows rst_n by about two core cycles (23 ns)"
 
 [[crossing]]
 scheme = "other"
