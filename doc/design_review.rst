@@ -334,3 +334,46 @@ release 1.1's ECO.
      - medium
      - all of them left main in the change that folded the ECO into the RTL (commit 78ee8a4)
      - ``bash .ci/run`` from a clean clone with an empty HOME: at commit 78ee8a4 19 passed and 1 failed (``make placement-timing``, -0.584 ns, a placement effect of the merged RTL, fixed at commit 90333f3); at commit 90333f3 20 passed, 0 failed
+
+SPI, TAP and scan-enable constraints
+------------------------------------
+
+Findings K1 to K5 come from reading the mode and flow constraints against
+the interface chapter's port timing and clock phases and against the
+requirement that setup and hold be met in every mode, scan capture
+included; K4 and K5 from the first timing of the mended constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K1
+     - ``spi_mosi``, ``spi_cs_n``, ``jtag_tms`` and ``jtag_tdi`` change up to 40 ns after the falling edge, but the SDC launched them from the rising edge, so setup was checked with 60 ns to the sampling edge where the interface leaves 10 ns, and hold at the sampling edge itself
+     - high
+     - ``-clock_fall`` on their input delays in the func, BIST, flow and common SDC, and so in the hand-off views
+     - ``make port-timing``: launch edge and budget of each input; it fails on the constraints of commit f8585d1 (``tests/cases/port_timing_rising_edge``, in ``make checks-selftest``)
+   * - K2
+     - ``spi_sclk`` and ``jtag_tck`` were created with 50% waveforms, so the paths from the rising to the falling edge had 50 ns where the interface allows a 40 ns high phase; at the interface's former 40 ns low phase the falling-edge outputs would have had no time at all
+     - high
+     - the interface states both clocks high for at least 40 ns and low for at least 50 ns, and the SDC times both phases at their shortest in a 90 ns period
+     - ``make port-timing``: rising-to-falling budgets of 40 ns, falling-to-rising of 50 ns, falling-edge outputs 10 ns
+   * - K3
+     - ``strm_valid`` was held by case analysis in every sign-off mode, so no path through the scan enable was timed, although the tester changes it 4.63 ns into the core period before the capture pulse and before the first shift pulse
+     - high
+     - mode capture times ``strm_valid`` as data with the tester's input delay; the scan-data arcs carry data in capture too (the capture edge launches what the first shift takes one core period later), so none is excluded
+     - ``make port-timing``: a path from ``strm_valid`` to each of the chain flops' SCE pins, the gates' test enables and the stagger counter, setup and hold at both corners
+   * - K4
+     - with ``spi_cs_n`` from the falling edge, its release of the falling-edge SPI flops' reset came 0 ns after the falling edge that clocks them, 2.9 ns ahead of that edge at the flops (removal, fast corner, at the clock tree stage)
+     - medium
+     - the flow's hold repair delays the SPI reset; the recovery at the rising-edge SPI flops keeps its margin within the 10 ns budget
+     - ``make port-timing`` and sign-off ``slack`` (removal at the fast corner, recovery at the slow one)
+   * - K5
+     - the falling-edge SPI flops take the scan enable half a core period after the edge that the tester's change follows; the tree, built for a whole period and padded for hold at the rising-edge flops, reached them in 7.1 ns where 4.1 ns were left (-2.945 ns, slow corner, clock tree stage)
+     - high
+     - the ECO stage gives those 32 flops a branch of their own (an AND of ``test_mode`` and ``strm_valid`` by the pad, four ``sg13g2_buf_8`` and four ``sg13g2_buf_4``) and repairs setup and hold in mode capture
+     - ``make port-timing`` and sign-off ``slack`` in mode capture
