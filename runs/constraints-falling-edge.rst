@@ -1,0 +1,131 @@
+SPI and TAP inputs from the falling edge, and the scan enable in capture
+========================================================================
+
+The layout of the spare-cell base timed again, and built again from
+placement, under constraints that follow the interface chapter's port
+timing and clock phases, with the scan enable timed in mode capture. The
+design's function, the RTL and the bench are unchanged.
+
+What changed and why
+--------------------
+
+- ``spi_mosi``, ``spi_cs_n`` (``flow/sdc/func.sdc``, and so ``bist.sdc``,
+  and ``flow/sdc/flow.sdc``) and ``jtag_tms``, ``jtag_tdi``
+  (``flow/sdc/common.sdc``) take their input delays from the falling edge
+  (``-clock_fall``), as the interface chapter's port table gives (commit
+  6a13f43). Before, they were launched from the rising edge, so setup was
+  checked with 60 ns to the sampling edge where the interface leaves 10 ns,
+  and hold at the sampling edge itself.
+- ``spi_sclk`` and ``jtag_tck`` are created with a 40 ns high and a 50 ns
+  low phase in a 90 ns period, both phases at the shortest that the
+  interface allows (commit 6a13f43); before, 50% of 100 ns. The interface
+  chapter now states the phases (40 ns high and 50 ns low at least, commit
+  0ad6d0e).
+- Mode capture no longer holds ``strm_valid`` at 0 (``flow/sdc/shift.sdc``
+  with ``scan_enable_value`` 0): it is a tester input with 4.63 ns (0 ns at
+  the earliest), timed to every chain flop's SCE pin, the group gates' test
+  enables and the stagger counter (commit 78e3454). The scan-data arcs
+  stay timed in capture, since the capture edge launches what the first
+  shift takes one core period later.
+- The flow's ECO stage gives the 32 falling-edge SPI flops a scan-enable
+  branch of their own and repairs setup in mode capture too (commits
+  78e3454 and b29d312), for finding K5 of the design review.
+- ``make port-timing`` (``scripts/port_timing``) times what the mended
+  constraints cover and fails where a launch edge, a budget, a slack or
+  the reach of ``strm_valid`` is not as the interface allows; it is in
+  ``make signoff``'s project checks, and ``make checks-selftest`` runs it
+  on the placed database with the constraints of commit f8585d1
+  (``tests/cases/port_timing_rising_edge``), where it must fail.
+
+The run
+-------
+
+The flow ran in the project's build folder at eight threads on a new
+machine, from an empty build folder: synthesis to the power grid at
+commit f8585d1 (whose inputs to those stages equal commit b29d312's),
+placement to detailed route at commit 78e3454, and the ECO stage and
+``final`` at commit b29d312, so every stage's inputs are those of commit
+b29d312. Sign-off then ran variant func (12 jobs, ``--record``) and
+variant shift (6 jobs, beside the end of func), the project checks on the
+final database, and the power and IR runs of capture, BIST and the
+typical corner. None of it ran in a clean checkout or with ``--release``.
+
+What failed on the way
+----------------------
+
+- The first placement put spi_miso's inverter, NAND and both registers
+  by the pad (commit 6a13f43, to shorten the path that ``make
+  fill-timing`` had found 0.210 ns short in release 2.0's base). The
+  repair then resized the FIRM cells into overlaps (DPL-0033), hold buffers
+  on the SPI reset could not be legalized (DPL-0036), and the register's
+  clock branch behind a weak clock inverter took the output path to
+  -1.615 ns at the clock tree stage (-0.877 ns without the move). The move
+  was taken out (commit 78e3454).
+- At the clock tree stage the scan enable reached the falling-edge SPI
+  flops 2.945 ns late in capture (design review K5); the ECO stage's
+  branch took that path to +1.626 ns on the same database before routing.
+- The first ECO stage named each new net like its cell, and the written
+  netlist declared a net and an instance of one name: Icarus rejected it,
+  and ``make scan-sim``, ``xcheck-netlist`` and ``bist-sim`` failed. The
+  nets take ``_x`` (commit b29d312) and the stage ran again.
+
+Slack of the corrected paths, before and after
+-----------------------------------------------
+
+``make port-timing`` on the final database with sign-off's extraction
+(``build/signoff/func/parasitics``, slow and fast corners), once with the
+constraints of commit f8585d1 (``tests/cases/port_timing_rising_edge``:
+45 passed, 39 failed) and once with those of commit b29d312 (84 passed,
+0 failed). Each figure is the worst path of its kind from the timer's
+report, in ns; the last column gives the launching edge and the time from
+the input delay to the capture edge (inputs), from the launch to the output
+delay (outputs) or between the edges (half-cycle paths). The table was
+written by ``scripts/port_timing/compare.py`` from the two runs' rows.
+
+======= ======================= ===== ============ ============ ============ ============ ============================================
+mode    path                    check before, slow before, fast after, slow  after, fast  setup launch and budget (ns), before / after
+======= ======================= ===== ============ ============ ============ ============ ============================================
+func    in:spi_mosi             setup +53.941      +55.591      +3.941       +5.591       rise, 60.0 / fall, 10.0
+func    in:spi_mosi             hold  +1.431       +0.467       +41.431      +40.467      -
+func    in:spi_cs_n             setup +4.676       +6.118       +3.487       +5.422       rise, 10.0 / fall, 10.0
+func    in:spi_cs_n             hold  +2.859       +1.247       +0.968       +0.253       -
+func    in:jtag_tms             setup +55.409      +56.152      +5.409       +6.152       rise, 60.0 / fall, 10.0
+func    in:jtag_tms             hold  -0.293       -0.179       +39.707      +39.821      -
+func    in:jtag_tdi             setup +55.416      +56.161      +5.416       +6.161       rise, 60.0 / fall, 10.0
+func    in:jtag_tdi             hold  +0.073       -0.022       +40.073      +39.978      -
+func    out:spi_miso            setup +0.205       +4.012       +0.205       +4.012       fall, 10.0 / fall, 10.0
+func    out:spi_miso            hold  +5.111       +1.804       +5.111       +1.804       -
+func    out:jtag_tdo            setup +0.767       +4.285       +0.767       +4.285       fall, 10.0 / fall, 10.0
+func    out:jtag_tdo            hold  +55.333      +52.086      +45.333      +42.086      -
+func    half:spi_sclk:rise_fall setup +4.676       +6.118       +34.311      +36.208      rise, 50.0 / rise, 40.0
+func    half:spi_sclk:fall_rise setup +0.205       +4.012       +3.487       +5.422       fall, 50.0 / fall, 50.0
+func    half:spi_sclk:rise_fall hold  +50.968      +50.253      +49.694      +49.589      -
+func    half:spi_sclk:fall_rise hold  +55.634      +52.254      +42.859      +41.247      -
+func    half:jtag_tck:rise_fall setup +10.379      +11.133      +10.379      +11.133      rise, 50.0 / rise, 40.0
+func    half:jtag_tck:fall_rise setup +0.767       +4.285       +0.767       +4.285       fall, 50.0 / fall, 50.0
+func    half:jtag_tck:rise_fall hold  +49.584      +49.557      +49.584      +49.557      -
+func    half:jtag_tck:fall_rise hold  +55.333      +52.086      +39.707      +39.821      -
+capture se:sce                  setup no path      no path      +0.361       +1.186       -
+capture se:gates                setup no path      no path      +0.846       +4.277       -
+capture se:stagger              setup no path      no path      +0.856       +4.294       -
+capture count:sce               setup 0 of 5673    0 of 5673    5673 of 5673 5673 of 5673 -
+capture count:gates             setup 0 of 4       0 of 4       4 of 4       4 of 4       -
+capture count:stagger           setup 0 of 2       0 of 2       2 of 2       2 of 2       -
+capture se:sce                  hold  no path      no path      +1.241       +0.196       -
+capture se:gates                hold  no path      no path      +4.559       +1.558       -
+capture se:stagger              hold  no path      no path      +4.442       +1.516       -
+capture count:sce               hold  0 of 5673    0 of 5673    5673 of 5673 5673 of 5673 -
+capture count:gates             hold  0 of 4       0 of 4       4 of 4       4 of 4       -
+capture count:stagger           hold  0 of 2       0 of 2       2 of 2       2 of 2       -
+======= ======================= ===== ============ ============ ============ ============ ============================================
+
+Before the mend, the SPI and TAP inputs were given 60 ns from the rising
+edge where the interface leaves 10 ns from the falling one, the paths
+from the rising to the falling edge 50 ns where the high phase may be
+40 ns, and no path from ``strm_valid`` was timed in capture. On this
+layout, which was repaired under the new constraints, the old ones also
+read hold misses at ``jtag_tms`` (-0.293 ns slow, -0.179 ns fast) and
+``jtag_tdi`` (-0.022 ns fast), since they let the input change at the
+rising edge that samples it, where the interface has it change no earlier
+than the falling edge after it. The outputs'
+budgets are the same 10 ns under both.
