@@ -49,6 +49,9 @@ b29d312. Sign-off then ran variant func (12 jobs, ``--record``) and
 variant shift (6 jobs, beside the end of func), the project checks on the
 final database, and the power and IR runs of capture, BIST and the
 typical corner. None of it ran in a clean checkout or with ``--release``.
+``--record`` rewrote variant func's rows of ``runs/signoff.csv``; since
+the run failed, that change was not kept, and the file still holds the
+figures of release 2.0's base.
 
 What failed on the way
 ----------------------
@@ -129,3 +132,58 @@ read hold misses at ``jtag_tms`` (-0.293 ns slow, -0.179 ns fast) and
 rising edge that samples it, where the interface has it change no earlier
 than the falling edge after it. The outputs'
 budgets are the same 10 ns under both.
+
+Results
+-------
+
+============================== ============================================================
+check                          result on the final database of commit b29d312
+============================== ============================================================
+sign-off, variant func         SIGNOFF FAIL barberry_exc-func: 26 passed; failed:
+                               crossings, slack, clocks, each from timing the scan
+                               enable in capture (below); not applicable: frozen,
+                               rebuilt, levels, faults, record; 90 minutes at 12 jobs
+                               beside the other runs
+sign-off, variant shift        had not ended when this record was written (six jobs);
+                               its ``slack`` check had failed on the same capture
+                               hold paths
+``make measure``               17 passed, 0 failed (utilization 54.2%, insertion delay
+                               2.910 ns, chains 701 to 713, groups within 1.64%, hold
+                               buffers 0.74%)
+``make scan-sim``              8 passed, 0 failed
+``make xcheck-netlist``        6 passed, 0 failed
+``make bist-sim``              2 passed, 0 failed
+``make dac-timing``            65 passed, 0 failed: setup margin 0.261 ns (slow), hold
+                               margin 0.272 ns (fast)
+``make port-timing``           84 passed, 0 failed (table above)
+``make fill-timing``           **7 passed, 1 failed**: -0.209 ns at ``spi_miso`` (func,
+                               slow) with the fill as grounded metal, as in release
+                               2.0's base (-0.210 ns)
+``make spares``                0 failed, no spare moved or resized since placement
+``make pinout``                equal to ``doc/pinout.rst`` but for its source line
+power and IR, capture, slow    105.1 mW, 0.74% on VDD: pass (2 of 2)
+power and IR, BIST and typical not run: stopped to keep memory for the two variants
+``make handoff``               not run on this database
+CI, commit b29d312             ``bash .ci/run`` from a clean clone with an empty HOME:
+                               20 passed, 0 failed, 37 minutes (beside the ECO stage)
+============================== ============================================================
+
+The three failed sign-off items of variant func, each listed in
+``signoff/pending``:
+
+- ``slack``: hold in capture, -0.096 ns at the fast corner on 23 endpoints
+  and -0.011 ns at the typical corner on 7, worst from ``strm_data[1]``
+  through two hold buffers into ``u_strm_if/entry[34]`` (D), whose clock
+  arrives through the stream clock multiplexer at 1.08 ns. The ECO's
+  capture step repaired hold to +0.100 ns on its own extraction, but its
+  route and ``mend`` steps come after it, reroute the changed nets and
+  resize drivers, and no hold check follows them. The rest of sign-off's
+  timing passes: setup +0.258 ns worst (``spi_miso``, func and BIST,
+  slow), hold +0.089 ns worst outside capture.
+- ``clocks``: port skew in capture at all three corners (1.351 ns at the
+  slow corner against 0.5 ns): the two stagger registers, which the scan
+  enable now reaches, run on the ungated core clock ahead of the group
+  gates.
+- ``crossings``: in capture ``u_jtag_tap.u_start_sync.meta`` feeds the SCD
+  pin of ``bist_macro[2]``, the next flop on its chain, besides its second
+  stage.

@@ -104,9 +104,9 @@ configuration, its make file, its two CI steps, its bad-input case and the
 hand-off's ECO option are gone. The locked files are now release 1.1's bench
 (`tb/` and `tests/cases/*.hex`) and the limits; the project keeps its own
 open items in `signoff/pending` and copies no `pending` file from the lock.
-The next base, release 2.0, is built from this RTL with spare cells (below);
-until it is declared, the figures under "Targets and results" are those of
-releases 1.0 and 1.1.
+The base built from this RTL with spare cells (below) is not yet a
+release; the figures under "Targets and results" are those of its latest
+run, which did not sign off.
 
 Releases 1.0 and 1.1 stay buildable from their commits, each in a clean
 checkout outside the project's folder (the lock beside the project now holds
@@ -119,98 +119,132 @@ results stand in `runs/release-1.0.rst` and `runs/eco-offset-binary.rst`):
     git clone <this repository> rel11 && cd rel11 && git checkout 5000ab8
     make signoff-eco SIGNOFF_FLAGS=--release    # release 1.1, about 4 hours
 
-### Release 2.0, the spare-cell base: built, not yet declared
+### Main: the spare-cell base, timed to the interface's SPI and TAP clock phases and with the scan enable timed in capture
 
-Release 2.0 is built from RTL again: release 1.1's function in the
-sources, 38 clusters of spare cells for metal-only fixes (532 spare cells
-and 152 tie cells, about 1% of the logic cells; the floorplan chapter
-derives their count and places, the specification states their purpose),
-and the flow SDC no longer times the tester's scan enable into the SPI
-registers against `spi_sclk` (no such path at global route). The die,
-floorplan, pads, grid and DAC stage are release 1.0's. `runs/release-2.0.rst`
-records the run, the spares' mix and map, the comparison with release 1.1,
-the fitness trial and what failed on the way.
+Main holds release 1.1's function in the sources and 38 clusters of spare
+cells for metal-only fixes (532 spare cells and 152 tie cells; the
+floorplan chapter derives their count and places, the specification states
+their purpose, `runs/release-2.0.rst` records the first base built with
+them). Its constraints now follow the interface chapter's port timing and
+clock phases:
 
-**Release 2.0 is not declared yet.** The flow of commit b1f506f built the
-base in the project's build folder (`runs/release-2.0.rst` says which
-stages ran at which commit), and both sign-off variants ran on it
-with `--record` (which wrote the new base's rows of `runs/signoff.csv`),
-not with `--release`; the clean-checkout run of `make signoff
-SIGNOFF_FLAGS=--release` that declares a release has not been made.
-In that run, variant func ended in SIGNOFF PASS (29 passed; not applicable:
-frozen, rebuilt, levels, faults, record), and `make measure` (17),
+- `spi_mosi`, `spi_cs_n`, `jtag_tms` and `jtag_tdi` take their input
+  delays from the falling edge of their clock, where they had been launched
+  from the rising one (setup had been checked with 60 ns where the
+  interface leaves 10 ns, and hold at the sampling edge itself);
+- `spi_sclk` and `jtag_tck` are timed with a 40 ns high and a 50 ns low
+  phase, the shortest that the interface now states, in a 90 ns period;
+- mode capture times the scan enable `strm_valid` as data from the tester
+  (4.63 ns into the core period, 0 ns at the earliest) to every chain
+  flop's SCE pin, the group gates' test enables and the stagger counter,
+  where every mode had held it constant;
+- the flow's ECO stage gives the 32 falling-edge SPI flops, which take the
+  scan enable half a core period after the tester's change, a branch of
+  their own, and repairs setup and hold in mode capture.
+
+`make port-timing` times what these constraints cover and is one of `make
+signoff`'s project checks; `runs/constraints-falling-edge.rst` records the
+run, with each corrected path's slack under the old and the new
+constraints.
+
+**This base is not signed off.** The flow of commit b29d312 built it
+again from placement in the project's build folder (synthesis to the power
+grid at unchanged inputs; every stage's inputs are those of commit
+b29d312), and sign-off ran on it in that folder, not in a clean checkout
+and not with `--release`. Variant func ended in **SIGNOFF FAIL** on three
+items, each a consequence of timing the scan enable in capture, and each
+open in `signoff/pending`:
+
+- `slack`: hold in mode capture, -0.096 ns at the fast corner (23
+  endpoints) and -0.011 ns at the typical one (7), from `strm_data[1]` to
+  the stream FIFO's registers (`u_strm_if/entry[34]` worst). The ECO's
+  hold repair in capture judged these paths at +0.100 ns before its route
+  and `mend` steps, which rerouted and resized, and the flow checks hold
+  after them in no mode.
+- `clocks`: the port-skew rule now sees the stagger counter, which the
+  scan enable reaches in capture; it runs on the ungated core clock ahead
+  of the group gates that it enables, 1.351 ns before the mean of the port
+  registers at the slow corner (at most 0.5 ns).
+- `crossings`: in capture the first stage of the TAP's start synchronizer
+  (`u_start_sync.meta`) also feeds the scan input of the next flop on its
+  chain (`bist_macro[2]`), which the constant scan enable had hidden.
+
+Every other check of variant func passed (lock, design, size, structure,
+equiv, placement, antenna, bench 18 of 18, parasitics, electrical 37 of
+37, corners, grid, constrained, exceptions, sdc, routing, coverage, gatesim
+24 of 24, macros, mutants, rtl, power, ir, lvs 26 of 26, drc 3 of 3 and
+goals): `SIGNOFF FAIL barberry_exc-func: 26 passed; failed: crossings,
+slack, clocks`. Variant shift, at six jobs beside it, had failed its
+`slack` check on the same capture hold paths and had not ended when this
+was written. On the same database `make measure` (17),
 `scan-sim` (8), `xcheck-netlist` (6), `bist-sim` (2), `dac-timing` (65)
-and `make spares` passed with 0 failed; `make handoff` wrote 15 of 15 views
-and `make pinout` found the pinout unchanged. **`make fill-timing` failed**
-(7 of 8): with the fill extracted as grounded metal the SPI output path
-reads -0.210 ns at `spi_miso` (+0.316 ns in sign-off without the fill),
-since this placement runs that path about 1 mm to its pad; it is open.
-Variant shift ended in SIGNOFF PASS too (29 passed, same not-applicable
-list); the power and IR runs of capture, BIST and the typical corner
-passed.
+and `port-timing` (84) passed with 0 failed, `make spares` found 0 failed
+(none moved or resized since placement) and `make pinout` found the
+pinout unchanged. `make fill-timing` failed as on release 2.0's base: 7
+of 8, -0.209 ns at `spi_miso` with the fill as grounded metal. The power
+and IR run of capture passed (105.1 mW, 0.74% on VDD); those of BIST and
+of the typical corner were stopped to keep the memory for the variants and
+have not run, and `make handoff` has not run on this database.
 
-<img src="runs/release-2.0-routed.png" width="49%"> <img src="runs/release-2.0-dac-stage.png" width="20%">
+<img src="runs/constraints-falling-edge-routed.png" width="49%">
 
-Release 2.0's routed die with the 684 spare and tie cells in yellow (Metal4
-is left out, since it is drawn in the same colour), and the DAC stage with
-the supply grid and its wiring, both drawn by `make spares`.
+The routed die of this run with the 684 spare and tie cells in yellow
+(Metal4 left out), drawn by `make spares`.
 
-| figure | release 1.1 (commit 5000ab8, release run) | release 2.0 base (commit b1f506f, in-place run) |
+| figure | release 2.0 base (commit b1f506f, in-place run) | this base (commit b29d312, in-place run) |
 |---|---|---|
-| setup, hold (worst over modes and corners) | +0.474 ns, +0.060 ns | +0.305 ns (DAC window, `dac_data[15]`), +0.091 ns |
-| DAC margins (slow setup, fast hold) | 0.434 ns, 0.292 ns | 0.265 ns, 0.266 ns (ratio 1.00) |
-| cells (synthesized), placed cells | 62,505, 65,311 | 62,505, 65,954 (684 spare and tie cells) |
-| cell area, utilization | 963,071 um2, 54.0% | 973,402 um2, 54.2% |
-| wire length | 3,379,226 um | 3,358,894 um |
-| core clock insertion delay (slow) | 3.005 ns | 2.910 ns |
-| clock-pin slew (typical) | 75.1 ps | 94.2 ps |
-| scan chains, groups | 701 to 713, 1.64% | 701 to 713 (1.71%), 1.64% |
-| hold-buffer area | 0.91% | 0.71% |
-| func power and IR, slow | 86.0 mW, 0.59% | 86.4 mW, 0.55% |
-| shift power and IR, slow | 38.0 mW, 0.23% | 38.1 mW, 0.22% |
-| capture, BIST power and IR, slow | 94.0 mW 0.75%, 81.7 mW 0.73% | 105.1 mW 0.74%, 82.0 mW 0.73% |
-| func, shift power and IR, typical | 106.5 mW 0.59%, 45.9 mW 0.22% | 107.0 mW 0.56%, 46.1 mW 0.22% |
-| sign-off verdicts | SIGNOFF PASS func and shift, `--release` | SIGNOFF PASS func and shift, `--record` (not a release run) |
-| `make fill-timing` | 8 of 8 (release 1.0: worst setup +0.134 ns) | 7 of 8: `spi_miso` -0.210 ns, open |
+| constraints | SPI and TAP inputs from the rising edge, 50% clocks, scan enable held in every mode | inputs from the falling edge, 40 ns high and 50 ns low, scan enable timed in capture |
+| sign-off verdicts | SIGNOFF PASS func and shift (`--record`) | **SIGNOFF FAIL** func (crossings, slack, clocks in capture); shift FAIL in slack |
+| setup (worst) | +0.305 ns (DAC window) | +0.258 ns (`spi_miso`, func, slow) |
+| hold (worst) | +0.091 ns | **-0.096 ns in capture (fast)**; +0.089 ns in the other modes |
+| DAC margins (slow setup, fast hold) | 0.265 ns, 0.266 ns | 0.261 ns, 0.272 ns |
+| cell area, wire length | 973,402 um2, 3,358,894 um | 973,901 um2, 3,361,730 um |
+| clock-pin slew (typical) | 94.2 ps | 92.6 ps |
+| func power and IR, slow | 86.4 mW, 0.55% | 86.4 mW, 0.55% |
+| utilization, hold-buffer area | 54.2%, 0.71% | 54.2%, 0.74% |
+| core clock insertion delay (slow) | 2.910 ns | 2.910 ns |
+| scan chains, groups | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% |
+| capture power and IR, slow | 105.1 mW, 0.74% | 105.1 mW, 0.74% |
+| `make fill-timing` | 7 of 8: `spi_miso` -0.210 ns | 7 of 8: `spi_miso` -0.209 ns |
 
 ## Targets and results
 
-Every figure below comes from `make signoff SIGNOFF_FLAGS=--release` in a
-clean checkout of commit fa7c56a (`runs/release-1.0.rst`), unless its source
-names another run. Its final database is that of the release run of commit
-23f9a7e (`runs/fourth-pass.rst`), so the figures of the two runs are equal
-except the bench's time. Power and IR drop are at the slow corner (1.08 V, 125 C),
-where the specification states its targets.
+The measured column gives the sign-off of commit b29d312's flow in the
+project's build folder and the project checks on that database
+(`runs/constraints-falling-edge.rst`), not a clean-checkout or release run,
+unless a row names another run. Power and IR drop are at the slow corner
+(1.08 V, 125 C), where the specification states its targets. Misses are in
+bold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.474 ns worst over every mode and corner (the DAC window at `dac_data[15]`, func); +0.768 ns between registers (IFFT engine start, func, capture and BIST) against +0.042 ns in the run of commit 65b5f84 | sign-off `slack` |
-| hold | 50 ps uncertainty, slow and fast corners | +0.060 ns worst over every mode and corner (capture, fast corner) | sign-off `slack` |
-| timing with the fill | setup and hold met with the fill's capacitance | +0.134 ns setup and +0.098 ns hold worst, func and shift at both corners, with the fill extracted as grounded metal (11.6% more wire capacitance) | `make fill-timing` |
-| placement timing | within 5% of the period (-0.58 ns) | -0.169 ns worst over func and shift at both corners (flow run of commit 450b034) | `make placement-timing` |
-| core insertion delay | at most 3.5 ns from the pad, slow corner | 3.005 ns | `make measure` |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the mean | 75.1 ps worst; pass in all four modes | sign-off `clocks` |
-| DAC window (B3) | data changes inside 0 to 4.05 ns after `dac_clk`, with about equal margins at both corners | slow 1.244 to 3.303 ns, fast 0.332 to 1.397 ns; setup margin 0.434 ns slow, hold margin 0.292 ns fast (0.820 and 0.120 in the run of commit 65b5f84) | `make dac-timing`, `runs/dac-timing.rst` |
-| utilization | 53% | 54.0% | `make measure` |
-| routing | no violation, no overflow, signals on Metal1 to Metal5 | 0 router violations, 0 overflow; 0 signal or clock wires or vias above Metal5, 46 port pins on the bond pads | sign-off `routing`, `make measure` |
-| DRC, LVS | no marker, every pin on its net | DRC 0 markers (591 rules and density); LVS 0 opens, 0 shorts, 0 faults at any macro edge | sign-off `drc`, `lvs` |
-| density | the kit's global and window limits | Activ 37.1%, GatPoly 16.7%, TopMetal1 37.0% (minimums 35, 15 and 25%) on the fill of the run of commit 65b5f84 | sign-off `drc`, `runs/fill-timing.rst` |
-| electrical | slew, capacitance and fanout within the Liberty limits at every corner | 0 pins over in all four modes at all three corners | sign-off `electrical` |
+| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.258 ns worst over every mode and corner (`spi_miso`, func and BIST, slow corner); capture +0.547 ns, shift +0.781 ns (`jtag_tdo`) | sign-off `slack` |
+| hold | 50 ps uncertainty, slow and fast corners | **-0.096 ns in capture at the fast corner (23 endpoints) and -0.011 ns at the typical one (7), `strm_data[1]` into `u_strm_if/entry[34]`**; func, shift and BIST pass at every corner, +0.089 ns worst (func and BIST, fast corner, an SRAM input) | sign-off `slack` |
+| SPI and TAP ports, scan enable | the interface's budgets from the falling edge, phases of 40 ns high and 50 ns low; setup and hold in every mode, capture included | 84 of 84: SPI and TAP setup +0.205 ns worst (`spi_miso`, slow), hold +0.253 ns (`spi_cs_n`, fast); scan enable in capture +0.361 ns setup (falling-edge SPI flops, slow) and +0.196 ns hold (fast), reaching all 5,673 chain flops, 4 gate test enables and 2 stagger registers | `make port-timing` |
+| timing with the fill | setup and hold met with the fill's capacitance | **-0.209 ns setup at `spi_miso` (func, slow)**, 7 of 8 pass; hold +0.095 ns worst, with the fill extracted as grounded metal (11.6% more wire capacitance) | `make fill-timing` |
+| placement timing | within 5% of the period (-0.58 ns) | +0.577 ns worst over func and shift at both corners (CI of commit b29d312, the same placement inputs) | `make placement-timing` |
+| core insertion delay | at most 3.5 ns from the pad, slow corner | 2.910 ns | `make measure` |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the mean | **port skew in capture: the stagger counter 1.351 ns before the port registers' mean at the slow corner (at most 0.5 ns)**; clock-pin slew 92.6 ps worst, and the other port-skew items pass (50 of 53) | sign-off `clocks` |
+| DAC window (B3) | data changes inside 0 to 4.05 ns after `dac_clk`, with about equal margins at both corners | slow 1.226 to 3.475 ns, fast 0.312 to 1.434 ns; setup margin 0.261 ns slow, hold margin 0.272 ns fast (ratio 0.96) | `make dac-timing` |
+| utilization | 53% | 54.2% | `make measure` |
+| routing | no violation, no overflow, signals on Metal1 to Metal5 | sign-off `routing` 6 of 6; 0 signal wires or vias above Metal5, 0 signal ports off the bond pads | sign-off `routing`, `make measure` |
+| DRC, LVS | no marker, every pin on its net | DRC 3 of 3 items (the kit's main rules and density; the extra rules off, as for every design over 10,000 cells); LVS 26 of 26 | sign-off `drc`, `lvs` |
+| electrical | slew, capacitance and fanout within the Liberty limits at every corner | 37 of 37 items pass | sign-off `electrical` |
 | scan chains | 8, two per group, within 5% | 701 to 713 flops (1.71%); shift simulation through all 8 passes | `make measure`, `make scan-sim` |
-| scan groups | flops equal within 2% | 1,403 to 1,426 (1.64%) | `make measure` |
-| hold-buffer area | under 8% of cell area | 0.91% | `make measure` |
+| scan groups | flops equal within 2% | 1.64% | `make measure` |
+| hold-buffer area | under 8% of cell area | 0.74% | `make measure` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 5.00 um, 0 violations | `make measure` |
-| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.59% at 86.0 mW, shift 0.23% at 38.0 mW, capture 0.75% at 89.6 mW, BIST 0.73% at 81.7 mW (VDD, slow corner); at the typical corner func 0.59% at 106.5 mW, shift 0.22% at 45.9 mW | sign-off `ir` of each variant |
-| equivalence, RTL comparison | final netlist equal to the synthesized one and to the RTL | both pass; the 24 of 5,712 register next states that the proof left open showed no difference in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
-| crossings | every crossing listed with its scheme | 23 of 23 items pass | sign-off `crossings` |
-| gate-level simulation | every bench run on both netlists | 24 of 24 (12 runs on each netlist, four starts each), the capture strobe included | sign-off `gatesim` |
-| four-state simulation | no control output unknown after reset | 0 unknown samples on the final netlist | `make xcheck-netlist` |
-| memory BIST on the final netlist | pass, and a forced fault found | 2 of 2: every FAIL bit 0, DONE 102,668 cycles after the request, and FAIL on `u_ci_mem0` alone with one of its read-data bits held low | `make bist-sim` |
-| DAC samples per cycle | 1.0 in service and at the stress rate | 1.0 and 1.0 | sign-off `bench` |
-| bench runs | all pass, under 40 s together | 12 of 12; 48 s (func) and 45 s (shift) in the release run of commit fa7c56a, and 49 s and 54 s by `make bench` at that commit on the idle machine after it; not met (34.6 s by `make bench` at commit 38f0fd6 on an earlier day) | sign-off `bench` |
+| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW, capture 0.74% at 105.1 mW (VDD); the BIST and typical-corner runs have not run on this base | sign-off `ir` |
+| equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | sign-off `equiv` |
+| crossings | every crossing listed with its scheme | **22 of 23: in capture the start synchronizer's first stage also feeds a scan input** | sign-off `crossings` |
+| gate-level simulation | every bench run on both netlists | 24 of 24 | sign-off `gatesim` |
+| four-state simulation | no control output unknown after reset | 6 of 6, 0 unknown samples on the final netlist | `make xcheck-netlist` |
+| memory BIST on the final netlist | pass, and a forced fault found | 2 of 2 | `make bist-sim` |
+| DAC samples per cycle | 1.0 in service and at the stress rate | bench 18 of 18 items pass | sign-off `bench` |
+| bench runs | all pass, under 40 s together | **92 s** in variant func, beside the light project checks; 48 s and 45 s in the release run of commit fa7c56a, also over 40 s | sign-off `bench` |
 | coverage | 90% of lines and branches | 93.9% of lines and 93.1% of branches, by the main bench alone | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic, by the main bench alone at a release | 29 of 30 (96.7%), 19 of 20 (95%) | sign-off `mutants` |
-| cells | about 32,000 planned, corrected to 62,400 at the first synthesis | 62,481 synthesized (52,880 logic cells, 5,756 registers); 962,575 um2 of cells after the ECO | sign-off `size` |
+| mutants | 85% of 30, 70% of 20 in control logic, by the main bench alone at a release | 29 of 30 (96.7%), 19 of 20 (95%); the survivors are the encoder's last-cell mask bit 5 and the cell interleaver's `write_start` (weaknesses below) | sign-off `mutants` |
+| cells | about 32,000 planned, corrected to 62,400 at the first synthesis | size 2 of 2 items pass; the netlist is synthesized from the same RTL as release 2.0's base (62,505 cells) and has the same 684 spare and tie cells | sign-off `size` |
 | die | 3,250 um square at RTL freeze | 3,250 x 3,250 um | sign-off `goals` |
 
 ## Building
@@ -231,11 +265,11 @@ does not contain. `bash .ci/run` installs the Debian packages that it uses.
 | `make synth floorplan scan pdn place stitch cts grt route eco final` | the flow stages, each saving `build/flow/<stage>.odb` and rerun only when its inputs' contents change; `final` writes the GDS with seal ring and fill |
 | `make placement-timing` | the placed chip's setup slack in func and shift at both corners against 5% of the period |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the GDS, the whole sign-off run of variant func and then of variant shift, power and IR drop of capture and BIST and of func and shift at the typical corner, then `measure`, `scan-sim`, `xcheck-netlist`, `bist-sim`, `dac-timing` and `fill-timing` on the final database; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the GDS, the whole sign-off run of variant func and then of variant shift, power and IR drop of capture and BIST and of func and shift at the typical corner, then `measure`, `scan-sim`, `xcheck-netlist`, `bist-sim`, `dac-timing`, `port-timing` and `fill-timing` on the final database; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make record` | `runs/signoff.csv`, the figures that a release run is held to, from both variants |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode) |
 | `make pinout` | the pinout of the routed database in `build/pinout.rst`, compared with `doc/pinout.rst`; `PINOUT_FILE=doc/pinout.rst` rewrites that file |
-| `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing`, `make fill-timing` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins, timing with the fill) |
+| `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing`, `make port-timing`, `make fill-timing` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins, the SPI and TAP ports from their clock edges and the scan enable in capture, timing with the fill) |
 | `make spares` | every spare cell of the final database with its type, place, tie cell, clock leaf and reset, checked (locked, unmoved and unresized since placement, inputs tied, outputs open, supply pins joined, clock from a group clock gate, reset driven, outside the keep-outs), and pictures of the routed die with the spares marked and of the DAC stage |
 | `make spare-trial` | the fitness trial of the spares, not part of a release: one spare NAND2 and one spare flop wired in metal only on a copy of the final database, and `signoff run --only frozen,routing,drc` on it with `signoff/barberry_exc_spare_trial.toml` |
 | `make mutant-proofs` | the unit proof for a mutant that no port can see, and two broken mutations that it must reject |
@@ -252,7 +286,10 @@ timing of the merged RTL, -0.584 ns against -0.579 ns); at commit 90333f3,
 with the spare cells and the second repair after legalization, it ended
 with exit 0 and `20 passed, 0 failed` after 23 minutes, and at commit
 6548bc8 (the release 2.0 base's record) with exit 0 and `20 passed, 0
-failed` after 17 minutes, beside sign-off's variant shift. In the
+failed` after 17 minutes, beside sign-off's variant shift. At commit
+b29d312 (the constraint mend, with the port-timing case in `make
+checks-selftest`) it ended with exit 0 and `20 passed, 0 failed` after 37
+minutes, beside the flow's ECO stage. In the
 release run of commit fa7c56a, `make signoff` from an empty build folder
 took 235 minutes: the flow from synthesis to the GDS 62 minutes at eight
 threads, the variants func and shift 53 minutes each, the four power runs
@@ -286,41 +323,58 @@ review row P9).
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty. The ECO's one miss of the run of commit
-6d117c2, the root net of the DAC registers' clock group rerouted by the
-ECO's detailed router, is closed: the route step holds the wires of the
-DAC stage, and `make eco-dac-stage` passed at commit 5000ab8.
+`signoff/pending` lists the sign-off items that the run of commit b29d312
+left open (`runs/constraints-falling-edge.rst`). Each follows from timing
+the scan enable in capture, and none is fixed yet:
 
-Open for release 2.0 (the spare-cell base of commit b1f506f):
+- Hold in capture: -0.096 ns at the fast corner (23 endpoints) and
+  -0.011 ns at the typical one (7), `strm_data[1]` to the stream FIFO's
+  register `u_strm_if/entry[34]` worst. The ECO stage repairs hold in
+  capture before its route and `mend` steps, which reroute and resize,
+  and no hold check follows them. The repair is to be made again on the
+  routed database, as a scripted step after `mend`.
+- Port skew in capture: the stagger counter, now on a port path through
+  the scan enable, runs on the ungated core clock ahead of the group gates
+  that it enables, 1.351 ns before the mean of the port registers at the
+  slow corner against 0.5 ns. It is to be listed as registers clocked
+  apart on purpose, or its path timed otherwise.
+- Crossings in capture: the first stage of the TAP's start synchronizer
+  feeds the scan input of the next flop on its chain (`bist_macro[2]`),
+  which the constant scan enable had hidden. The stitch is to place each
+  synchronizer's first stage directly ahead of its second stage, or the
+  tester protocol (the TAP held in reset through shift and capture) is to
+  be stated and listed.
 
-- Release 2.0 is not declared: the clean-checkout run of `make signoff
-  SIGNOFF_FLAGS=--release` has not been made; the base was built and signed
-  off in the project's build folder with `--record`.
-- `make fill-timing` fails on the base: -0.210 ns at `spi_miso` (func, slow
-  corner) with the fill as grounded metal, where sign-off reads +0.316 ns.
-  The SPI output logic lies about 1 mm from its pad in this placement.
-- The flow's ECO stage was not rerun whole after its `mend` step changed:
-  `mend` alone ran on the stage's `eco_route.odb`, whose inputs had not
-  changed, and the stage's stamp was written as make computes it
-  (`runs/release-2.0.rst`). The clean-checkout run will build the stage
-  whole.
-- The spare cells' fitness trial passed on the database of commit 2844062,
-  before the last two `mend` changes (two and then one buffer); it was not
-  run again on the final database.
-- The capture window draws 105.1 mW (release 1.0: 89.6 mW), 14.2 mW of it
-  more on the pads: DAC pads that change once more in the 23 ns window as
-  the bench's scan pattern lands in other flops of the new chains. The
-  drop, 0.74%, is inside the limit.
+Also open:
+
+- No clean-checkout run of `make signoff SIGNOFF_FLAGS=--release` has been
+  made of this base, and none can pass before the items above are closed.
+- `make fill-timing` fails at `spi_miso`: -0.209 ns with the fill as
+  grounded metal, where sign-off reads +0.258 ns. The SPI output logic lies
+  about 1 mm from its pad; placing its register by the pad was tried and
+  made the path worse through the register's longer clock branch
+  (`runs/constraints-falling-edge.rst`).
+- The power and IR runs of BIST and of the typical corner, and `make
+  handoff`, have not run on this base.
 
 These weaknesses are known and written down:
 
+- `make port-timing` and sign-off read `spi_miso` 0.053 ns apart on the
+  same extraction (+0.205 ns against +0.258 ns); the cause was not traced.
+  The check judges the worst path of each kind, not every path.
+- The SPI and TAP clocks are timed in a 90 ns period, so that both phases
+  sit at their least together; the paths from an edge to the same edge one
+  period later see 10 ns less than any clock that the interface allows.
+
 - `make fill-timing` extracts the fill as grounded metal, an upper bound on
-  the floating fill, and leaves out the Activ and GatPoly fill. Its worst
-  setup with the fill is +0.134 ns.
+  the floating fill, and leaves out the Activ and GatPoly fill. On this
+  base its worst setup with the fill is -0.209 ns (`spi_miso`, open above);
+  release 1.0 read +0.134 ns.
 - The Activ density is 37.1% against 35%. Fill up to 2 um of the pads
   reached 38.8% but has not been through the kit's DRC, so the 12 um
   keep-out stays.
-- The bench's twelve runs took 45 to 54 s together at commit fa7c56a
+- The bench's twelve runs took 92 s in variant func of the run of commit
+  b29d312, beside the project checks, and 45 to 54 s together at commit fa7c56a
   (48 s and 45 s in the release run's variants, 49 s and 54 s in two runs of
   `make bench` on the idle machine after it), against the 40 s of the plan.
   The same `make bench` at commit 38f0fd6, whose bench had nine runs, took
