@@ -169,7 +169,9 @@ CI, commit b29d312             ``bash .ci/run`` from a clean clone with an empty
 ============================== ============================================================
 
 The three failed sign-off items of variant func, each listed in
-``signoff/pending``:
+``signoff/pending`` after that run had read the file (so it reports them
+as failed, not open); ``signoff run --only crossings`` on the same
+database afterwards reports its item as open, so the rows' keys match:
 
 - ``slack``: hold in capture, -0.096 ns at the fast corner on 23 endpoints
   and -0.011 ns at the typical corner on 7, worst from ``strm_data[1]``
