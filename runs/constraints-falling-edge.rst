@@ -144,9 +144,13 @@ sign-off, variant func         SIGNOFF FAIL barberry_exc-func: 26 passed; failed
                                enable in capture (below); not applicable: frozen,
                                rebuilt, levels, faults, record; 90 minutes at 12 jobs
                                beside the other runs
-sign-off, variant shift        had not ended when this record was written (six jobs);
-                               its ``slack`` check had failed on the same capture
-                               hold paths
+sign-off, variant shift        had not ended when this record was written (six jobs):
+                               18 checks passed so far (lock, design, size,
+                               structure, equiv, antenna, placement, bench,
+                               parasitics, electrical, grid, routing, corners,
+                               constrained, exceptions, sdc, coverage, macros);
+                               crossings, slack and clocks failed on the same three
+                               capture items
 ``make measure``               17 passed, 0 failed (utilization 54.2%, insertion delay
                                2.910 ns, chains 701 to 713, groups within 1.64%, hold
                                buffers 0.74%)

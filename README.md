@@ -174,9 +174,9 @@ equiv, placement, antenna, bench 18 of 18, parasitics, electrical 37 of
 37, corners, grid, constrained, exceptions, sdc, routing, coverage, gatesim
 24 of 24, macros, mutants, rtl, power, ir, lvs 26 of 26, drc 3 of 3 and
 goals): `SIGNOFF FAIL barberry_exc-func: 26 passed; failed: crossings,
-slack, clocks`. Variant shift, at six jobs beside it, had failed its
-`slack` check on the same capture hold paths and had not ended when this
-was written. On the same database `make measure` (17),
+slack, clocks`. Variant shift, at six jobs beside it, had not ended when
+this was written: 18 of its checks had passed and `crossings`, `slack`
+and `clocks` had failed on the same three capture items. On the same database `make measure` (17),
 `scan-sim` (8), `xcheck-netlist` (6), `bist-sim` (2), `dac-timing` (65)
 and `port-timing` (84) passed with 0 failed, `make spares` found 0 failed
 (none moved or resized since placement) and `make pinout` found the
@@ -194,7 +194,7 @@ The routed die of this run with the 684 spare and tie cells in yellow
 | figure | release 2.0 base (commit b1f506f, in-place run) | this base (commit b29d312, in-place run) |
 |---|---|---|
 | constraints | SPI and TAP inputs from the rising edge, 50% clocks, scan enable held in every mode | inputs from the falling edge, 40 ns high and 50 ns low, scan enable timed in capture |
-| sign-off verdicts | SIGNOFF PASS func and shift (`--record`) | **SIGNOFF FAIL** func (crossings, slack, clocks in capture); shift FAIL in slack |
+| sign-off verdicts | SIGNOFF PASS func and shift (`--record`) | **SIGNOFF FAIL** func (crossings, slack, clocks in capture); shift not ended, the same three failed |
 | setup (worst) | +0.305 ns (DAC window) | +0.258 ns (`spi_miso`, func, slow) |
 | hold (worst) | +0.091 ns | **-0.096 ns in capture (fast)**; +0.089 ns in the other modes |
 | DAC margins (slow setup, fast hold) | 0.265 ns, 0.266 ns | 0.261 ns, 0.272 ns |
