@@ -65,6 +65,21 @@ pulse's falling edge. The flow's ECO stage repairs setup and hold in mode
 capture, and ``make port-timing`` reports the worst path to each group of
 pins and counts the pins that ``strm_valid`` reaches.
 
+The ECO stage's first hold repairs read placement estimates for the nets
+that they create, and its later route and mend steps resize and split some
+of them again. It therefore ends with a hold repair in each of func, shift
+and capture on the extraction of the routed and mended database, with a
+margin of 0.05 ns, and routes the delay cells that this adds.
+
+Because ``strm_valid`` is a port input in capture, sign-off's port-skew
+check counts every register that the scan enable reaches. The stagger
+counter is among them. It decodes the group gates' enables and so runs on
+the ungated core clock, about 1.4 ns ahead of the registers behind the
+gates at the slow corner (run of commit b29d312). It is listed as clocked
+apart by design (a ``[[timing.offset]]`` entry of the sign-off
+configuration); its path from ``strm_valid`` is timed at its own clock
+arrival.
+
 Membership
 ----------
 
@@ -142,7 +157,16 @@ stage, so no chain ends on one. The stitch marks as unfit to end a chain:
 
 The last flop of each chain is the last fit flop on the group clock in its
 order, moved to the end where needed. Flops of the first two kinds may sit anywhere inside a
-chain.
+chain, with one exception: a first stage of the first kind whose Q drives
+the D input of one chain flop and nothing else (a synchronizer's first
+stage) is moved directly ahead of that second stage, within its group and
+only among flops on the group clock. Its scan output then goes to the flop
+that its data output already feeds. In mode capture the scan enable is
+timed, so the crossing check counts the next flop's SCD pin as a load of
+the first stage; with the serpentine order, ``u_jtag_tap/u_start_sync``
+had its second stage ahead of its first and failed that check (run of commit
+b29d312). The stitch log lists each move (six in the flow run of the
+commit that added the rule).
 
 Chain list
 ----------

@@ -139,6 +139,12 @@ output_ns = [0.0, 18.5]
 name = ["u_core/u_spi_regs/shift_out*"]
 reason = "the SPI output register shifts on the falling edge of the SPI clock; in the test modes that clock is core_clk through the SPI clock multiplexer, whose branch is balanced on spi_sclk for function, so the register is clocked about 1 ns after the core leaves, and spi_miso is strobed in capture by its own register's edge"
 
+# the stagger counter in capture
+
+[[timing.offset]]
+name = ["u_core/u_clkrst/stagger*"]
+reason = "the stagger counter decodes the enables of the four group clock gates, so it runs on the ungated core_clk ahead of them and is clocked about 1.4 ns before the registers behind the gates at the slow corner; in capture its only port input is the scan enable from strm_valid, whose path to it is timed at its own clock arrival in the capture slack reports"
+
 # scan lockup latch ahead of the falling-edge SPI output register
 
 [[allow]]
