@@ -341,7 +341,9 @@ SPI, TAP and scan-enable constraints
 Findings K1 to K5 come from reading the mode and flow constraints against
 the interface chapter's port timing and clock phases and against the
 requirement that setup and hold be met in every mode, scan capture
-included; K4 and K5 from the first timing of the mended constraints.
+included; K4 and K5 from the first timing of the mended constraints; K6
+to K8 from the first sign-off of the mended constraints (commit b29d312),
+each a consequence of timing the scan enable in capture.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +379,18 @@ included; K4 and K5 from the first timing of the mended constraints.
      - high
      - the ECO stage gives those 32 flops a branch of their own (an AND of ``test_mode`` and ``strm_valid`` by the pad, four ``sg13g2_buf_8`` and four ``sg13g2_buf_4``) and repairs setup and hold in mode capture
      - ``make port-timing`` and sign-off ``slack`` in mode capture
+   * - K6
+     - hold in capture from the stream inputs to the FIFO registers read -0.096 ns at the fast corner at sign-off, where the ECO's capture step had repaired it to +0.100 ns on placement estimates; the ECO's later slew repair and rerouting changed those nets, and no hold check followed
+     - high
+     - the ECO stage ends with a hold repair in func, shift and capture on the extraction of the routed and mended database (margin 0.05 ns) and routes the delay cells that it adds
+     - sign-off ``slack`` (hold, capture, fast and typical corners)
+   * - K7
+     - with the scan enable timed in capture, the port-skew rule counts the stagger counter, which runs on the ungated core clock ahead of the gates that it enables: 1.351 ns before the port registers' mean at the slow corner (at most 0.5)
+     - low
+     - the counter is listed as clocked apart by design (``[[timing.offset]]``); its path from ``strm_valid`` is timed at its own clock arrival
+     - sign-off ``clocks`` (a clocks-only run on the database of commit b29d312 passed port skew in capture, worst 0.408 ns at the slow corner)
+   * - K8
+     - in capture the crossing check counts the next flop's scan input as a load: the TAP's start synchronizer had its second stage ahead of its first on chain 7, so its first stage fed ``bist_macro[2]`` as well
+     - medium
+     - the stitch moves a synchronizer's first stage directly ahead of its second stage (six moves)
+     - sign-off ``crossings`` in capture
