@@ -383,14 +383,14 @@ each a consequence of timing the scan enable in capture.
      - hold in capture from the stream inputs to the FIFO registers read -0.096 ns at the fast corner at sign-off, where the ECO's capture step had repaired it to +0.100 ns on placement estimates; the ECO's later slew repair and rerouting changed those nets, and no hold check followed
      - high
      - the ECO stage ends with a hold repair in func, shift and capture on the extraction of the routed and mended database (margin 0.05 ns) and routes the delay cells that it adds
-     - sign-off ``slack`` (hold, capture, fast and typical corners)
+     - sign-off ``slack`` (hold, capture, fast and typical corners): passed in both variants of commit e8fbe1f's flow, +0.029 ns worst (capture, fast)
    * - K7
      - with the scan enable timed in capture, the port-skew rule counts the stagger counter, which runs on the ungated core clock ahead of the gates that it enables: 1.351 ns before the port registers' mean at the slow corner (at most 0.5)
      - low
      - the counter is listed as clocked apart by design (``[[timing.offset]]``); its path from ``strm_valid`` is timed at its own clock arrival
-     - sign-off ``clocks`` (a clocks-only run on the database of commit b29d312 passed port skew in capture, worst 0.408 ns at the slow corner)
+     - sign-off ``clocks`` (a clocks-only run on the database of commit b29d312 passed port skew in capture, worst 0.408 ns at the slow corner; both variants of commit e8fbe1f's flow passed)
    * - K8
      - in capture the crossing check counts the next flop's scan input as a load: the TAP's start synchronizer had its second stage ahead of its first on chain 7, so its first stage fed ``bist_macro[2]`` as well
      - medium
-     - the stitch moves a synchronizer's first stage directly ahead of its second stage (six moves)
-     - sign-off ``crossings`` in capture
+     - the stitch moves a synchronizer's first stage directly ahead of its second stage (six moves); the second stage then takes the scan enable through its scan multiplexer, so the start synchronizer's crossing entry names ``strm_valid`` under ``gated_by``
+     - sign-off ``crossings`` in capture: failed in both variants of commit e8fbe1f's flow on the missing ``gated_by``, then passed in crossings-only runs of both on the same database

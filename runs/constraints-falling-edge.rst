@@ -193,3 +193,91 @@ database afterwards reports its item as open, so the rows' keys match:
 - ``crossings``: in capture ``u_jtag_tap.u_start_sync.meta`` feeds the SCD
   pin of ``bist_macro[2]``, the next flop on its chain, besides its second
   stage.
+
+Second run: the three capture items
+-----------------------------------
+
+What changed (commits 75b78f1, e8fbe1f, b8533ae):
+
+- ``flow/scripts/stitch.tcl``: a synchronizer's first stage (a flop fed
+  across clocks whose Q drives one chain flop's D and nothing else) moves
+  directly ahead of its second stage. The stitch log lists six moves: the
+  reset synchronizers of groups 1 and 2, ``u_strm_rst_core``,
+  ``u_jtag_tap/u_start_sync``, ``u_spi_regs/u_req_sync`` bit 0 and
+  ``u_strm_if/u_wr_sync`` bit 2. Chain lengths are unchanged (701 to 713).
+- ``flow/scripts/eco.tcl``: after ``mend`` the stage writes
+  ``eco_mend.odb``, extracts it, repairs hold in func, shift and capture
+  one mode a session on that extraction (margin 0.05 ns), and routes the
+  cells that this adds (steps ``hold_extract``, ``hold_func``,
+  ``hold_shift``, ``hold_capture``, ``hold_route``). The first try wrote
+  its database after the extraction, which drops the router's patches,
+  and the reroute then stopped on DRT-1010 (non-orthogonal wires); the
+  database is now written first. That try ran on a copy of the database
+  of commit b29d312: its capture step read -0.096 ns, as sign-off had.
+- ``signoff/barberry_exc.toml``: ``[[timing.offset]]`` for
+  ``u_core/u_clkrst/stagger*``. A clocks-only run on the database of
+  commit b29d312 then passed port skew in capture (worst 0.408 ns at the
+  slow corner, limit 0.5) and failed only on the pending row, which was
+  removed.
+
+The flow ran from the stitch stage to the GDS in the project's build
+folder at eight threads, all stage inputs as at commit e8fbe1f. The ECO's
+last hold step read capture at -0.116 ns (fast) on the mended database and
++0.059 ns after one delay cell (seven cells new or changed, 15 nets
+rerouted); func and shift read +0.101 ns and were left alone. Sign-off
+then ran both variants side by side at seven jobs each, in that folder,
+not in a clean checkout and not with ``--release``.
+
+============================== ============================================================
+check                          result on the final database of commit e8fbe1f's flow
+============================== ============================================================
+sign-off, variant func         SIGNOFF FAIL barberry_exc-func: 28 passed; failed:
+                               crossings, record; not applicable: frozen, rebuilt,
+                               levels, faults (about 100 minutes at 7 jobs)
+sign-off, variant shift        SIGNOFF FAIL barberry_exc-shift: 28 passed; failed:
+                               crossings, record (about 100 minutes at 7 jobs, started
+                               17 minutes after func)
+slack (both variants)          pass: setup +0.279 ns worst (func and BIST, slow),
+                               hold +0.029 ns worst (capture, fast), +0.101 ns outside
+                               capture; capture setup +0.619 ns (slow)
+clocks                         pass, port skew in capture included; clock-pin slew
+                               90.4 ps (typical)
+power and IR (in the variants) func 86.4 mW, 0.55% on VDD; shift 38.1 mW, 0.22%
+drc, lvs, antenna, routing     pass in both variants
+cell area, wire length         974,427 um2, 3,363,086 um
+``make scan-sim``              passed (exit 0)
+``make xcheck-netlist``        passed (exit 0)
+``make bist-sim``              passed (exit 0)
+``make spares``, ``pinout``    passed; pinout equal to ``doc/pinout.rst`` but for its
+                               source line
+CI, commit e8fbe1f             ``bash .ci/run`` from a clean clone with an empty HOME:
+                               20 passed, 0 failed (about 55 minutes, beside the flow)
+============================== ============================================================
+
+What failed, and what was done after the variants:
+
+- ``crossings``, in mode capture: with the stages joined, sign-off found
+  that the logic between ``u_start_sync.meta`` and ``u_start_sync.q``
+  (the second stage's scan multiplexer) takes ``strm_valid``, which the
+  entry did not name as a gate. The entry now lists ``strm_valid`` under
+  ``gated_by``, with the reason that the scan enable selects between two
+  copies of the first stage's output. ``signoff run --only crossings`` on
+  the same database then passed in both variants (SIGNOFF PARTIAL, 1
+  passed, as a partial run reports).
+- ``record``: the figures differ from ``runs/signoff.csv``, which holds
+  the record of release 2.0's base under the old constraints:
+  ``timed_endpoints`` 56,494 against 50,811 (the scan enable's pins, now
+  timed in capture) and ``excepted_endpoints`` 15,389 against 15,381.
+  The record is rewritten only from checks that pass: ``make record``
+  (the recorded checks of both variants with ``--record``) was started on
+  this database after the crossings runs; the README says whether it
+  ended before this record was committed.
+- After the variants, on the same database and sign-off's extraction:
+  ``make measure`` 17 passed, 0 failed; ``make dac-timing`` 65 passed, 0
+  failed (setup margin 0.261 ns slow, hold margin 0.272 ns fast); ``make
+  port-timing`` 84 passed, 0 failed.
+- Not run on this database: ``make fill-timing``, the power and IR runs
+  of capture, BIST and the typical corner, and ``make handoff``.
+
+The routed die of this run, with the spare and tie cells in yellow, drawn
+by ``make spares``: ``runs/constraints-capture-items-routed.png``.

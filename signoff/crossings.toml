@@ -100,7 +100,8 @@ reason = "rd_hold is loaded in the cycle that toggles the acknowledge and held u
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_jtag_tap.start_req"]
-reason = "toggle request from jtag_tck into a two-stage sync_2ff on core_clk"
+gated_by = ["strm_valid"]
+reason = "toggle request from jtag_tck into a two-stage sync_2ff on core_clk; the second stage is a scan flop whose scan input is the first stage itself (the stitch joins them), so the scan enable from strm_valid, timed in capture, selects between two copies of the first stage's output and gates nothing else"
 
 [[crossing]]
 scheme = "qualified"

@@ -147,84 +147,80 @@ signoff`'s project checks; `runs/constraints-falling-edge.rst` records the
 run, with each corrected path's slack under the old and the new
 constraints.
 
-**This base is not signed off.** The flow of commit b29d312 built it
-again from placement in the project's build folder (synthesis to the power
-grid at unchanged inputs; every stage's inputs are those of commit
-b29d312), and sign-off ran on it in that folder, not in a clean checkout
-and not with `--release`. Variant func ended in **SIGNOFF FAIL** on three
-items, each a consequence of timing the scan enable in capture, and each
-open in `signoff/pending`:
+**This base is not signed off yet.** The first sign-off of these
+constraints (commit b29d312's flow) failed on three items in mode capture,
+each a consequence of timing the scan enable there; commits 75b78f1 and
+e8fbe1f mend them (`runs/constraints-falling-edge.rst`, second run): the
+stitch puts each synchronizer's first stage directly ahead of its second,
+the ECO stage ends with a hold repair in every mode on the extraction of
+the routed database, and the stagger counter is listed as clocked apart
+by design. The flow of commit e8fbe1f rebuilt the layout from the stitch
+stage in the project's build folder, and sign-off ran on it there (not in
+a clean checkout, not with `--release`), both variants side by side at
+seven jobs:
 
-- `slack`: hold in mode capture, -0.096 ns at the fast corner (23
-  endpoints) and -0.011 ns at the typical one (7), from `strm_data[1]` to
-  the stream FIFO's registers (`u_strm_if/entry[34]` worst). The ECO's
-  hold repair in capture judged these paths at +0.100 ns before its route
-  and `mend` steps, which rerouted and resized, and the flow checks hold
-  after them in no mode.
-- `clocks`: the port-skew rule now sees the stagger counter, which the
-  scan enable reaches in capture; it runs on the ungated core clock ahead
-  of the group gates that it enables, 1.351 ns before the mean of the port
-  registers at the slow corner (at most 0.5 ns).
-- `crossings`: in capture the first stage of the TAP's start synchronizer
-  (`u_start_sync.meta`) also feeds the scan input of the next flop on its
-  chain (`bist_macro[2]`), which the constant scan enable had hidden.
+- `SIGNOFF FAIL barberry_exc-func: 28 passed; failed: crossings, record`
+  and the same for `barberry_exc-shift`. Slack, clocks, DRC (3 of 3), LVS
+  (26 of 26), power and IR and every other check passed in both: setup
+  +0.279 ns worst, hold +0.029 ns worst (capture, fast corner).
+- `crossings`: with its stages joined, the start synchronizer's second
+  stage takes the scan enable `strm_valid` through its scan multiplexer.
+  The entry now names `strm_valid` under `gated_by` (commit after
+  e8fbe1f); `signoff run --only crossings` on the same database then
+  passed in both variants. The variants have not run again since.
+- `record`: `timed_endpoints` 56,494 against the 50,811 of
+  `runs/signoff.csv`, which holds release 2.0's base under the old
+  constraints (the scan-enable pins are now timed in capture), and
+  `excepted_endpoints` 15,389 against 15,381. The record is to be
+  rewritten by `make record` on this database; whether that run ended
+  before this commit is said under "Open items".
 
-Every other check of variant func passed (lock, design, size, structure,
-equiv, placement, antenna, bench 18 of 18, parasitics, electrical 37 of
-37, corners, grid, constrained, exceptions, sdc, routing, coverage, gatesim
-24 of 24, macros, mutants, rtl, power, ir, lvs 26 of 26, drc 3 of 3 and
-goals): `SIGNOFF FAIL barberry_exc-func: 26 passed; failed: crossings,
-slack, clocks`. Variant shift, at six jobs beside it, had not ended when
-this was written: 18 of its checks had passed and `crossings`, `slack`
-and `clocks` had failed on the same three capture items. On the same database `make measure` (17),
-`scan-sim` (8), `xcheck-netlist` (6), `bist-sim` (2), `dac-timing` (65)
-and `port-timing` (84) passed with 0 failed, `make spares` found 0 failed
-(none moved or resized since placement) and `make pinout` found the
-pinout unchanged. `make fill-timing` failed as on release 2.0's base: 7
-of 8, -0.209 ns at `spi_miso` with the fill as grounded metal. The power
-and IR run of capture passed (105.1 mW, 0.74% on VDD); those of BIST and
-of the typical corner were stopped to keep the memory for the variants and
-have not run, and `make handoff` has not run on this database.
+On the same database `make measure` (17), `scan-sim`, `xcheck-netlist`,
+`bist-sim`, `dac-timing` (65) and `port-timing` (84) passed with 0
+failed, `make spares` passed and `make pinout` found the pinout
+unchanged. `make fill-timing`, the power and IR runs of capture, BIST and
+the typical corner, and `make handoff` have not run on this database.
 
-<img src="runs/constraints-falling-edge-routed.png" width="49%">
+<img src="runs/constraints-falling-edge-routed.png" width="49%"> <img src="runs/constraints-capture-items-routed.png" width="49%">
 
-The routed die of this run with the 684 spare and tie cells in yellow
-(Metal4 left out), drawn by `make spares`.
+The routed die of the first run (commit b29d312, left) and of the second
+(commit e8fbe1f, right) with the 684 spare and tie cells in yellow (Metal4
+left out), drawn by `make spares`.
 
-| figure | release 2.0 base (commit b1f506f, in-place run) | this base (commit b29d312, in-place run) |
-|---|---|---|
-| constraints | SPI and TAP inputs from the rising edge, 50% clocks, scan enable held in every mode | inputs from the falling edge, 40 ns high and 50 ns low, scan enable timed in capture |
-| sign-off verdicts | SIGNOFF PASS func and shift (`--record`) | **SIGNOFF FAIL** func (crossings, slack, clocks in capture); shift not ended, the same three failed |
-| setup (worst) | +0.305 ns (DAC window) | +0.258 ns (`spi_miso`, func, slow) |
-| hold (worst) | +0.091 ns | **-0.096 ns in capture (fast)**; +0.089 ns in the other modes |
-| DAC margins (slow setup, fast hold) | 0.265 ns, 0.266 ns | 0.261 ns, 0.272 ns |
-| cell area, wire length | 973,402 um2, 3,358,894 um | 973,901 um2, 3,361,730 um |
-| clock-pin slew (typical) | 94.2 ps | 92.6 ps |
-| func power and IR, slow | 86.4 mW, 0.55% | 86.4 mW, 0.55% |
-| utilization, hold-buffer area | 54.2%, 0.71% | 54.2%, 0.74% |
-| core clock insertion delay (slow) | 2.910 ns | 2.910 ns |
-| scan chains, groups | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% |
-| capture power and IR, slow | 105.1 mW, 0.74% | 105.1 mW, 0.74% |
-| `make fill-timing` | 7 of 8: `spi_miso` -0.210 ns | 7 of 8: `spi_miso` -0.209 ns |
+| figure | release 2.0 base (commit b1f506f, in-place run) | first run (commit b29d312, in-place) | second run (commit e8fbe1f, in-place) |
+|---|---|---|---|
+| constraints | SPI and TAP inputs from the rising edge, 50% clocks, scan enable held in every mode | inputs from the falling edge, 40 ns high and 50 ns low, scan enable timed in capture | the same |
+| sign-off verdicts | SIGNOFF PASS func and shift (`--record`) | **SIGNOFF FAIL** func (crossings, slack, clocks in capture); shift not ended, the same three failed | **SIGNOFF FAIL** func and shift, each 28 passed (crossings, mended after the run and passed alone; record) |
+| setup (worst) | +0.305 ns (DAC window) | +0.258 ns (`spi_miso`, func, slow) | +0.279 ns (func and BIST, slow) |
+| hold (worst) | +0.091 ns | **-0.096 ns in capture (fast)**; +0.089 ns in the other modes | +0.029 ns in capture (fast); +0.101 ns in the other modes |
+| DAC margins (slow setup, fast hold) | 0.265 ns, 0.266 ns | 0.261 ns, 0.272 ns | 0.261 ns, 0.272 ns |
+| cell area, wire length | 973,402 um2, 3,358,894 um | 973,901 um2, 3,361,730 um | 974,427 um2, 3,363,086 um |
+| clock-pin slew (typical) | 94.2 ps | 92.6 ps | 90.4 ps |
+| func power and IR, slow | 86.4 mW, 0.55% | 86.4 mW, 0.55% | 86.4 mW, 0.55% |
+| utilization, hold-buffer area | 54.2%, 0.71% | 54.2%, 0.74% | 54.2%, 0.77% |
+| core clock insertion delay (slow) | 2.910 ns | 2.910 ns | 2.908 ns |
+| scan chains, groups | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% |
+| capture power and IR, slow | 105.1 mW, 0.74% | 105.1 mW, 0.74% | not run |
+| `make fill-timing` | 7 of 8: `spi_miso` -0.210 ns | 7 of 8: `spi_miso` -0.209 ns | not run |
 
 ## Targets and results
 
-The measured column gives the sign-off of commit b29d312's flow in the
+The measured column gives the sign-off of commit e8fbe1f's flow in the
 project's build folder and the project checks on that database
-(`runs/constraints-falling-edge.rst`), not a clean-checkout or release run,
-unless a row names another run. Power and IR drop are at the slow corner
+(`runs/constraints-falling-edge.rst`, second run), not a clean-checkout or
+release run, unless a row names another run. Power and IR drop are at the slow corner
 (1.08 V, 125 C), where the specification states its targets. Misses are in
 bold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.258 ns worst over every mode and corner (`spi_miso`, func and BIST, slow corner); capture +0.547 ns, shift +0.781 ns (`jtag_tdo`) | sign-off `slack` |
-| hold | 50 ps uncertainty, slow and fast corners | **-0.096 ns in capture at the fast corner (23 endpoints) and -0.011 ns at the typical one (7), `strm_data[1]` into `u_strm_if/entry[34]`**; func, shift and BIST pass at every corner, +0.089 ns worst (func and BIST, fast corner, an SRAM input) | sign-off `slack` |
-| SPI and TAP ports, scan enable | the interface's budgets from the falling edge, phases of 40 ns high and 50 ns low; setup and hold in every mode, capture included | 84 of 84: SPI and TAP setup +0.205 ns worst (`spi_miso`, slow), hold +0.253 ns (`spi_cs_n`, fast); scan enable in capture +0.361 ns setup (falling-edge SPI flops, slow) and +0.196 ns hold (fast), reaching all 5,673 chain flops, 4 gate test enables and 2 stagger registers | `make port-timing` |
-| timing with the fill | setup and hold met with the fill's capacitance | **-0.209 ns setup at `spi_miso` (func, slow)**, 7 of 8 pass; hold +0.095 ns worst, with the fill extracted as grounded metal (11.6% more wire capacitance) | `make fill-timing` |
+| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.279 ns worst over every mode and corner (func and BIST, slow corner); capture +0.619 ns, shift +0.788 ns | sign-off `slack` |
+| hold | 50 ps uncertainty, slow and fast corners | +0.029 ns worst (capture, fast corner); func, shift and BIST +0.101 ns worst (fast corner) | sign-off `slack` |
+| SPI and TAP ports, scan enable | the interface's budgets from the falling edge, phases of 40 ns high and 50 ns low; setup and hold in every mode, capture included | 84 of 84: SPI and TAP setup +0.226 ns worst (`spi_miso`, slow), hold +0.263 ns (`spi_cs_n`, fast); scan enable in capture +0.472 ns setup (SCE pins, slow) and +0.134 ns hold (fast), reaching all 5,673 chain flops, 4 gate test enables and 2 stagger registers | `make port-timing` |
+| timing with the fill | setup and hold met with the fill's capacitance | not run on this database; on the first run's (commit b29d312) **-0.209 ns setup at `spi_miso` (func, slow)**, 7 of 8 pass, hold +0.095 ns worst, with the fill extracted as grounded metal (11.6% more wire capacitance) | `make fill-timing` |
 | placement timing | within 5% of the period (-0.58 ns) | +0.577 ns worst over func and shift at both corners (CI of commit b29d312, the same placement inputs) | `make placement-timing` |
-| core insertion delay | at most 3.5 ns from the pad, slow corner | 2.910 ns | `make measure` |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the mean | **port skew in capture: the stagger counter 1.351 ns before the port registers' mean at the slow corner (at most 0.5 ns)**; clock-pin slew 92.6 ps worst, and the other port-skew items pass (50 of 53) | sign-off `clocks` |
+| core insertion delay | at most 3.5 ns from the pad, slow corner | 2.908 ns | `make measure` |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the mean | pass in both variants: clock-pin slew 90.4 ps worst; port skew in every mode within its limit, the stagger counter and the SPI output register listed as clocked apart (`[[timing.offset]]`) | sign-off `clocks` |
 | DAC window (B3) | data changes inside 0 to 4.05 ns after `dac_clk`, with about equal margins at both corners | slow 1.226 to 3.475 ns, fast 0.312 to 1.434 ns; setup margin 0.261 ns slow, hold margin 0.272 ns fast (ratio 0.96) | `make dac-timing` |
 | utilization | 53% | 54.2% | `make measure` |
 | routing | no violation, no overflow, signals on Metal1 to Metal5 | sign-off `routing` 6 of 6; 0 signal wires or vias above Metal5, 0 signal ports off the bond pads | sign-off `routing`, `make measure` |
@@ -232,11 +228,11 @@ bold.
 | electrical | slew, capacitance and fanout within the Liberty limits at every corner | 37 of 37 items pass | sign-off `electrical` |
 | scan chains | 8, two per group, within 5% | 701 to 713 flops (1.71%); shift simulation through all 8 passes | `make measure`, `make scan-sim` |
 | scan groups | flops equal within 2% | 1.64% | `make measure` |
-| hold-buffer area | under 8% of cell area | 0.74% | `make measure` |
+| hold-buffer area | under 8% of cell area | 0.77% | `make measure` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 5.00 um, 0 violations | `make measure` |
-| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW, capture 0.74% at 105.1 mW (VDD); the BIST and typical-corner runs have not run on this base | sign-off `ir` |
+| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW, shift 0.22% at 38.1 mW (VDD); the capture, BIST and typical-corner runs have not run on this database (capture 0.74% at 105.1 mW on the first run's) | sign-off `ir` |
 | equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | sign-off `equiv` |
-| crossings | every crossing listed with its scheme | **22 of 23: in capture the start synchronizer's first stage also feeds a scan input** | sign-off `crossings` |
+| crossings | every crossing listed with its scheme | **failed in both variants** (capture: the start synchronizer's second stage takes the scan enable); with `strm_valid` named under `gated_by` a crossings-only run passed in both | sign-off `crossings` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 | sign-off `gatesim` |
 | four-state simulation | no control output unknown after reset | 6 of 6, 0 unknown samples on the final netlist | `make xcheck-netlist` |
 | memory BIST on the final netlist | pass, and a forced fault found | 2 of 2 | `make bist-sim` |
@@ -289,7 +285,9 @@ with exit 0 and `20 passed, 0 failed` after 23 minutes, and at commit
 failed` after 17 minutes, beside sign-off's variant shift. At commit
 b29d312 (the constraint mend, with the port-timing case in `make
 checks-selftest`) it ended with exit 0 and `20 passed, 0 failed` after 37
-minutes, beside the flow's ECO stage. In the
+minutes, beside the flow's ECO stage, and at commit e8fbe1f (the stitch
+and ECO changes for the capture items) with exit 0 and `20 passed, 0
+failed` after about 55 minutes, beside the flow. In the
 release run of commit fa7c56a, `make signoff` from an empty build folder
 took 235 minutes: the flow from synthesis to the GDS 62 minutes at eight
 threads, the variants func and shift 53 minutes each, the four power runs
@@ -323,39 +321,30 @@ review row P9).
 
 ## Open items and weaknesses
 
-`signoff/pending` lists the sign-off items that the run of commit b29d312
-left open (`runs/constraints-falling-edge.rst`). Each follows from timing
-the scan enable in capture, and none is fixed yet:
+`signoff/pending` is empty: the three capture items that the run of
+commit b29d312 left open are mended (`runs/constraints-falling-edge.rst`,
+second run). Still open:
 
-- Hold in capture: -0.096 ns at the fast corner (23 endpoints) and
-  -0.011 ns at the typical one (7), `strm_data[1]` to the stream FIFO's
-  register `u_strm_if/entry[34]` worst. The ECO stage repairs hold in
-  capture before its route and `mend` steps, which reroute and resize,
-  and no hold check follows them. The repair is to be made again on the
-  routed database, as a scripted step after `mend`.
-- Port skew in capture: the stagger counter, now on a port path through
-  the scan enable, runs on the ungated core clock ahead of the group gates
-  that it enables, 1.351 ns before the mean of the port registers at the
-  slow corner against 0.5 ns. It is to be listed as registers clocked
-  apart on purpose, or its path timed otherwise.
-- Crossings in capture: the first stage of the TAP's start synchronizer
-  feeds the scan input of the next flop on its chain (`bist_macro[2]`),
-  which the constant scan enable had hidden. The stitch is to place each
-  synchronizer's first stage directly ahead of its second stage, or the
-  tester protocol (the TAP held in reset through shift and capture) is to
-  be stated and listed.
+- Neither variant has passed as a whole since. The second run failed
+  `crossings` (mended by a `gated_by` entry after it, then passed alone in
+  both variants) and `record`. `make record` was started on this
+  database at 14:36; its result is given in the closing lines of the run
+  record if it ended before landing, and otherwise it did not end.
+- The ECO's last hold step read capture at +0.059 ns, sign-off +0.029 ns:
+  the margin of 0.05 ns is about the size of the gap between the flow's
+  extraction after rerouting and sign-off's.
 
 Also open:
 
 - No clean-checkout run of `make signoff SIGNOFF_FLAGS=--release` has been
   made of this base, and none can pass before the items above are closed.
-- `make fill-timing` fails at `spi_miso`: -0.209 ns with the fill as
-  grounded metal, where sign-off reads +0.258 ns. The SPI output logic lies
+- `make fill-timing` failed at `spi_miso` on the first run's database:
+  -0.209 ns with the fill as grounded metal, where sign-off read +0.258 ns. The SPI output logic lies
   about 1 mm from its pad; placing its register by the pad was tried and
   made the path worse through the register's longer clock branch
   (`runs/constraints-falling-edge.rst`).
-- The power and IR runs of BIST and of the typical corner, and `make
-  handoff`, have not run on this base.
+- The power and IR runs of capture, BIST and the typical corner, `make
+  fill-timing` and `make handoff` have not run on this database.
 
 These weaknesses are known and written down:
 
