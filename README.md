@@ -169,11 +169,12 @@ seven jobs:
   e8fbe1f); `signoff run --only crossings` on the same database then
   passed in both variants. The variants have not run again since.
 - `record`: `timed_endpoints` 56,494 against the 50,811 of
-  `runs/signoff.csv`, which holds release 2.0's base under the old
+  `runs/signoff.csv`, which held release 2.0's base under the old
   constraints (the scan-enable pins are now timed in capture), and
-  `excepted_endpoints` 15,389 against 15,381. The record is to be
-  rewritten by `make record` on this database; whether that run ended
-  before this commit is said under "Open items".
+  `excepted_endpoints` 15,389 against 15,381. `make record` on this
+  database then rewrote the func rows of `runs/signoff.csv` (its recorded
+  checks: 15 passed); its shift run was stopped at the session's end before
+  it wrote, so the shift rows still hold release 2.0's base figures.
 
 On the same database `make measure` (17), `scan-sim`, `xcheck-netlist`,
 `bist-sim`, `dac-timing` (65) and `port-timing` (84) passed with 0
@@ -327,9 +328,10 @@ second run). Still open:
 
 - Neither variant has passed as a whole since. The second run failed
   `crossings` (mended by a `gated_by` entry after it, then passed alone in
-  both variants) and `record`. `make record` was started on this
-  database at 14:36; its result is given in the closing lines of the run
-  record if it ended before landing, and otherwise it did not end.
+  both variants) and `record`. `make record` rewrote the func rows of
+  `runs/signoff.csv` from this database; its shift run was stopped before
+  it wrote, so variant shift's `record` still fails on those rows. Both
+  variants are to be run again in full.
 - The ECO's last hold step read capture at +0.059 ns, sign-off +0.029 ns:
   the margin of 0.05 ns is about the size of the gap between the flow's
   extraction after rerouting and sign-off's.
