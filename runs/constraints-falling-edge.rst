@@ -269,9 +269,11 @@ What failed, and what was done after the variants:
   ``timed_endpoints`` 56,494 against 50,811 (the scan enable's pins, now
   timed in capture) and ``excepted_endpoints`` 15,389 against 15,381.
   The record is rewritten only from checks that pass: ``make record``
-  (the recorded checks of both variants with ``--record``) was started on
-  this database after the crossings runs; the README says whether it
-  ended before this record was committed.
+  (the recorded checks of both variants with ``--record``) ran on this
+  database after the crossings runs: variant func's recorded checks passed
+  (15 passed; ``ir`` 42 minutes) and its rows of ``runs/signoff.csv`` were
+  rewritten; variant shift's run was stopped at the session's end, after
+  ``power`` had passed and before ``ir`` ended, so its rows were not.
 - After the variants, on the same database and sign-off's extraction:
   ``make measure`` 17 passed, 0 failed; ``make dac-timing`` 65 passed, 0
   failed (setup margin 0.261 ns slow, hold margin 0.272 ns fast); ``make
