@@ -283,3 +283,90 @@ What failed, and what was done after the variants:
 
 The routed die of this run, with the spare and tie cells in yellow, drawn
 by ``make spares``: ``runs/constraints-capture-items-routed.png``.
+
+Third run: setup with the fill
+------------------------------
+
+What changed (commit 4cceff3): a flow stage ``fill_setup``
+(``flow/scripts/fill_setup.tcl``) between the ECO and the final stage. On
+the database of commit e8fbe1f's flow ``make fill-timing`` read
+-0.211 ns at ``spi_miso`` (func, slow corner), as on the first run's: the
+``sg13g2_nand2_2`` after the SPI output register drove 0.218 pF, about
+1.4 mm of wire, to the ``sg13g2_inv_8`` by the pad, at a slew of 1.06 ns.
+The flow's extraction, scaled by the fill's average share, read the same
+path at +0.153 ns. ``repair_timing -setup`` with a margin of 0.5 ns gave up
+on that net in one try (RSZ-0075) and crashed in its rebuffering in the
+next (signal 11 in ``getPinGridPositions``), so the stage moves the pad's
+driver next to the NAND instead: the driver of every output whose slack in
+func is under 0.5 ns on that extraction, and whose gate ahead lies over
+100 um away. Only ``spi_miso`` qualified. Hold repair in func, shift and
+capture (margin 0.05 ns) changed nothing; one cell moved and two nets were
+routed again, with no routing or antenna violation left. On the stage's
+own extraction of the result ``spi_miso`` read +0.347 ns.
+
+The flow ran the new stage and the final stage in the project's build
+folder (all earlier stage inputs as at commit e8fbe1f), at eight threads.
+Sign-off then ran in that folder, not in a clean checkout and not with
+``--release``.
+
+============================== ============================================================
+check                          result on the final database of commit 4cceff3's flow
+============================== ============================================================
+sign-off, variant func         SIGNOFF PASS barberry_exc-func: 30 passed; not applicable:
+                               frozen, rebuilt, levels, faults (77 minutes at 7 jobs)
+sign-off, variant shift        SIGNOFF PASS barberry_exc-shift: 29 passed; not
+                               applicable: frozen, rebuilt, levels, faults, record (81
+                               minutes at 14 jobs, after func, alone); run with
+                               ``--record``, which wrote its rows of ``runs/signoff.csv``
+                               in place of comparing them
+slack (both variants)          pass: setup +0.301 ns worst (``dac_data[15]``, func and
+                               BIST, slow), hold +0.029 ns worst (capture, fast), +0.101
+                               ns outside capture; capture setup +0.619 ns, shift +0.780
+                               ns (slow)
+clocks                         pass, port skew in capture included; clock-pin slew
+                               90.4 ps (typical)
+power and IR (in the variants) func 86.4 mW, 0.55% on VDD; shift 38.1 mW, 0.22%
+crossings                      23 of 23 in both variants
+drc, lvs, antenna, routing     pass in both variants (DRC 3 of 3, LVS 26 of 26)
+record (func)                  26 of 26 against the rows that ``make record`` wrote on
+                               the second run's database
+cell area, wire length         974,427 um2, 3,362,834 um
+``make fill-timing``           8 passed, 0 failed: setup +0.001 ns worst (``dac_data[15]``,
+                               func, slow), ``spi_miso`` +0.274 ns (-0.211 ns on the
+                               second run's database), hold +0.095 ns worst; fill adds
+                               11.5% to the wire capacitance
+``make port-timing``           84 passed, 0 failed: ``spi_miso`` setup +0.393 ns (slow,
+                               +0.205 ns in the first run), ``spi_cs_n`` hold +0.226 ns
+                               (fast); scan enable in capture +0.472 ns setup (slow),
+                               +0.135 ns hold (fast)
+``make dac-timing``            65 passed, 0 failed: setup margin 0.261 ns (slow), hold
+                               margin 0.272 ns (fast)
+``make measure``               17 passed, 0 failed: utilization 54.2%, insertion delay
+                               2.908 ns (slow), hold buffers 0.77%, chains 701 to 713
+                               (1.71%), groups 1.64%, TopMetal2 spacing 5.00 um
+``make scan-sim``              8 passed, 0 failed
+``make xcheck-netlist``        6 passed, 0 failed
+``make bist-sim``              2 passed, 0 failed
+``make spares``, ``pinout``    0 failed, no spare moved or resized since placement;
+                               pinout equal to ``doc/pinout.rst`` but for its source line
+``make handoff``               15 of 15 views written, 0 failures
+============================== ============================================================
+
+Also this session, on the database of commit e8fbe1f's flow and after the
+``gated_by`` entry: variant func ended in SIGNOFF PASS (30 passed, record
+26 of 26). Variant shift, started 17 minutes after it and side by side at
+seven jobs each, was stopped by the out-of-memory killer in its power
+check (its main process at 16.8 GB), while two sessions of the new stage
+ran beside both. Variant shift was started again on the third run's
+database 12 minutes after func, side by side, and was stopped by the
+out-of-memory killer in the same way while func ran its DRC; it then ran
+alone after func, as ``make signoff`` runs it.
+
+``spi_cs_n``'s worst hold (fast corner), to the register
+``u_spi_regs/shift_out[31]`` that launches ``spi_miso``, moved from
++0.263 ns on the second run's database to +0.226 ns; the inverter moved
+next to that register's NAND gate and two nets were routed again there.
+The cause of the change was not traced.
+
+The routed die of this run, with the spare and tie cells in yellow, drawn
+by ``make spares``: ``runs/constraints-fill-setup-routed.png``.

@@ -33,20 +33,20 @@ barberry_exc-shift,bench_shift_from_ns,139386
 barberry_exc-shift,bench_shift_to_ns,282568
 barberry_exc-shift,bench_stress_samples_per_cycle,1
 barberry_exc-shift,bench_sync_first_nonzero_cycle,81976
-barberry_exc-shift,cell_area_um2,973402
+barberry_exc-shift,cell_area_um2,974427
 barberry_exc-shift,core_area_um2,6.2997e+06
 barberry_exc-shift,die_area_um2,1.05625e+07
-barberry_exc-shift,excepted_endpoints,15381
+barberry_exc-shift,excepted_endpoints,15389
 barberry_exc-shift,exceptions,31
-barberry_exc-shift,hold_slack_ns,0.090843
+barberry_exc-shift,hold_slack_ns,0.029024
 barberry_exc-shift,max_delays_ns,11.574
 barberry_exc-shift,multicycles,3
 barberry_exc-shift,period_ns,11.574
-barberry_exc-shift,power_mw,38.0785
-barberry_exc-shift,setup_slack_ns,0.305194
+barberry_exc-shift,power_mw,38.0972
+barberry_exc-shift,setup_slack_ns,0.300699
 barberry_exc-shift,synth_cells,62505
-barberry_exc-shift,timed_endpoints,50811
-barberry_exc-shift,wire_length_um,3.35889e+06
+barberry_exc-shift,timed_endpoints,56494
+barberry_exc-shift,wire_length_um,3.36283e+06
 barberry_exc_offset_binary-func,bench_capture_from_ns,34293.8
 barberry_exc_offset_binary-func,bench_capture_to_ns,34316.9
 barberry_exc_offset_binary-func,bench_cycles,4.88526e+06

@@ -147,82 +147,87 @@ signoff`'s project checks; `runs/constraints-falling-edge.rst` records the
 run, with each corrected path's slack under the old and the new
 constraints.
 
-**This base is not signed off yet.** The first sign-off of these
+**This base is signed off in the project's build folder, not yet in a
+clean checkout or with `--release`.** The first sign-off of these
 constraints (commit b29d312's flow) failed on three items in mode capture,
 each a consequence of timing the scan enable there; commits 75b78f1 and
 e8fbe1f mend them (`runs/constraints-falling-edge.rst`, second run): the
 stitch puts each synchronizer's first stage directly ahead of its second,
 the ECO stage ends with a hold repair in every mode on the extraction of
 the routed database, and the stagger counter is listed as clocked apart
-by design. The flow of commit e8fbe1f rebuilt the layout from the stitch
-stage in the project's build folder, and sign-off ran on it there (not in
-a clean checkout, not with `--release`), both variants side by side at
-seven jobs:
+by design. The second run (commit e8fbe1f's flow) then failed only
+`crossings`, since the start synchronizer's joined second stage takes the
+scan enable through its scan multiplexer (the entry now names
+`strm_valid` under `gated_by`), and `record`. Commit 4cceff3 adds the
+flow stage `fill_setup` after the ECO: `make fill-timing` had read
+`spi_miso` 0.21 ns short with the fill's capacitance, because a NAND
+gate drove 1.4 mm of wire to the inverter by the pad, and the stage moves
+that inverter next to the gate (third run). The flow of commit 4cceff3 ran
+`fill_setup` and `final` in the project's build folder on the ECO
+database of commit e8fbe1f's flow, whose stage inputs it shares, and
+sign-off ran on the result there, one variant after the other:
 
-- `SIGNOFF FAIL barberry_exc-func: 28 passed; failed: crossings, record`
-  and the same for `barberry_exc-shift`. Slack, clocks, DRC (3 of 3), LVS
-  (26 of 26), power and IR and every other check passed in both: setup
-  +0.279 ns worst, hold +0.029 ns worst (capture, fast corner).
-- `crossings`: with its stages joined, the start synchronizer's second
-  stage takes the scan enable `strm_valid` through its scan multiplexer.
-  The entry now names `strm_valid` under `gated_by` (commit after
-  e8fbe1f); `signoff run --only crossings` on the same database then
-  passed in both variants. The variants have not run again since.
-- `record`: `timed_endpoints` 56,494 against the 50,811 of
-  `runs/signoff.csv`, which held release 2.0's base under the old
-  constraints (the scan-enable pins are now timed in capture), and
-  `excepted_endpoints` 15,389 against 15,381. `make record` on this
-  database then rewrote the func rows of `runs/signoff.csv` (its recorded
-  checks: 15 passed); its shift run was stopped at the session's end before
-  it wrote, so the shift rows still hold release 2.0's base figures.
+- `SIGNOFF PASS barberry_exc-func: 30 passed; not applicable: frozen,
+  rebuilt, levels, faults` (77 minutes at seven jobs).
+- `SIGNOFF PASS barberry_exc-shift: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record` (81 minutes at fourteen jobs), run with
+  `--record`, which wrote its rows of `runs/signoff.csv` in place of
+  release 2.0's base figures instead of comparing them. The func rows,
+  which the func run compared and passed (26 of 26), were written by
+  `make record` on the database of commit e8fbe1f's flow.
+- Setup +0.301 ns worst (the DAC window, func and BIST, slow corner),
+  hold +0.029 ns worst (capture, fast corner; +0.101 ns in the other
+  modes), capture setup +0.619 ns; clock-pin slew 90.4 ps; DRC 3 of 3,
+  LVS 26 of 26; func 86.4 mW with 0.55% IR drop.
 
-On the same database `make measure` (17), `scan-sim`, `xcheck-netlist`,
-`bist-sim`, `dac-timing` (65) and `port-timing` (84) passed with 0
-failed, `make spares` passed and `make pinout` found the pinout
-unchanged. `make fill-timing`, the power and IR runs of capture, BIST and
-the typical corner, and `make handoff` have not run on this database.
+On the same database `make measure` (17), `scan-sim` (8), `xcheck-netlist`
+(6), `bist-sim` (2), `dac-timing` (65), `port-timing` (84) and
+`fill-timing` (8) passed with 0 failed, `make spares` passed, `make
+pinout` found the pinout unchanged and `make handoff` wrote 15 of 15
+views. The power and IR runs of capture, BIST and the typical corner had
+not ended at this commit.
 
-<img src="runs/constraints-falling-edge-routed.png" width="49%"> <img src="runs/constraints-capture-items-routed.png" width="49%">
+<img src="runs/constraints-falling-edge-routed.png" width="49%"> <img src="runs/constraints-fill-setup-routed.png" width="49%">
 
-The routed die of the first run (commit b29d312, left) and of the second
-(commit e8fbe1f, right) with the 684 spare and tie cells in yellow (Metal4
+The routed die of the first run (commit b29d312, left) and of the third
+(commit 4cceff3, right) with the 684 spare and tie cells in yellow (Metal4
 left out), drawn by `make spares`.
 
-| figure | release 2.0 base (commit b1f506f, in-place run) | first run (commit b29d312, in-place) | second run (commit e8fbe1f, in-place) |
-|---|---|---|---|
-| constraints | SPI and TAP inputs from the rising edge, 50% clocks, scan enable held in every mode | inputs from the falling edge, 40 ns high and 50 ns low, scan enable timed in capture | the same |
-| sign-off verdicts | SIGNOFF PASS func and shift (`--record`) | **SIGNOFF FAIL** func (crossings, slack, clocks in capture); shift not ended, the same three failed | **SIGNOFF FAIL** func and shift, each 28 passed (crossings, mended after the run and passed alone; record) |
-| setup (worst) | +0.305 ns (DAC window) | +0.258 ns (`spi_miso`, func, slow) | +0.279 ns (func and BIST, slow) |
-| hold (worst) | +0.091 ns | **-0.096 ns in capture (fast)**; +0.089 ns in the other modes | +0.029 ns in capture (fast); +0.101 ns in the other modes |
-| DAC margins (slow setup, fast hold) | 0.265 ns, 0.266 ns | 0.261 ns, 0.272 ns | 0.261 ns, 0.272 ns |
-| cell area, wire length | 973,402 um2, 3,358,894 um | 973,901 um2, 3,361,730 um | 974,427 um2, 3,363,086 um |
-| clock-pin slew (typical) | 94.2 ps | 92.6 ps | 90.4 ps |
-| func power and IR, slow | 86.4 mW, 0.55% | 86.4 mW, 0.55% | 86.4 mW, 0.55% |
-| utilization, hold-buffer area | 54.2%, 0.71% | 54.2%, 0.74% | 54.2%, 0.77% |
-| core clock insertion delay (slow) | 2.910 ns | 2.910 ns | 2.908 ns |
-| scan chains, groups | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% |
-| capture power and IR, slow | 105.1 mW, 0.74% | 105.1 mW, 0.74% | not run |
-| `make fill-timing` | 7 of 8: `spi_miso` -0.210 ns | 7 of 8: `spi_miso` -0.209 ns | not run |
+| figure | release 2.0 base (commit b1f506f, in-place run) | first run (commit b29d312, in-place) | second run (commit e8fbe1f, in-place) | third run (commit 4cceff3, in-place) |
+|---|---|---|---|---|
+| constraints | SPI and TAP inputs from the rising edge, 50% clocks, scan enable held in every mode | inputs from the falling edge, 40 ns high and 50 ns low, scan enable timed in capture | the same | the same |
+| sign-off verdicts | SIGNOFF PASS func and shift (`--record`) | **SIGNOFF FAIL** func (crossings, slack, clocks in capture); shift not ended, the same three failed | **SIGNOFF FAIL** func and shift, each 28 passed (crossings, mended after the run and passed alone; record); with the `gated_by` entry func then passed in full (30 passed), and shift's rerun was stopped by the out-of-memory killer | SIGNOFF PASS func (30 passed) and shift (29 passed, `--record`) |
+| setup (worst) | +0.305 ns (DAC window) | +0.258 ns (`spi_miso`, func, slow) | +0.279 ns (func and BIST, slow) | +0.301 ns (DAC window, func and BIST, slow) |
+| hold (worst) | +0.091 ns | **-0.096 ns in capture (fast)**; +0.089 ns in the other modes | +0.029 ns in capture (fast); +0.101 ns in the other modes | +0.029 ns in capture (fast); +0.101 ns in the other modes |
+| DAC margins (slow setup, fast hold) | 0.265 ns, 0.266 ns | 0.261 ns, 0.272 ns | 0.261 ns, 0.272 ns | 0.261 ns, 0.272 ns |
+| cell area, wire length | 973,402 um2, 3,358,894 um | 973,901 um2, 3,361,730 um | 974,427 um2, 3,363,086 um | 974,427 um2, 3,362,834 um |
+| clock-pin slew (typical) | 94.2 ps | 92.6 ps | 90.4 ps | 90.4 ps |
+| func power and IR, slow | 86.4 mW, 0.55% | 86.4 mW, 0.55% | 86.4 mW, 0.55% | 86.4 mW, 0.55% |
+| utilization, hold-buffer area | 54.2%, 0.71% | 54.2%, 0.74% | 54.2%, 0.77% | 54.2%, 0.77% |
+| core clock insertion delay (slow) | 2.910 ns | 2.910 ns | 2.908 ns | 2.908 ns |
+| scan chains, groups | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% |
+| capture power and IR, slow | 105.1 mW, 0.74% | 105.1 mW, 0.74% | not run | not ended at this commit |
+| `make fill-timing` | 7 of 8: `spi_miso` -0.210 ns | 7 of 8: `spi_miso` -0.209 ns | not run | 8 of 8: `spi_miso` +0.274 ns, worst +0.001 ns (`dac_data[15]`, func, slow) |
 
 ## Targets and results
 
-The measured column gives the sign-off of commit e8fbe1f's flow in the
+The measured column gives the sign-off of commit 4cceff3's flow in the
 project's build folder and the project checks on that database
-(`runs/constraints-falling-edge.rst`, second run), not a clean-checkout or
+(`runs/constraints-falling-edge.rst`, third run), not a clean-checkout or
 release run, unless a row names another run. Power and IR drop are at the slow corner
 (1.08 V, 125 C), where the specification states its targets. Misses are in
 bold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.279 ns worst over every mode and corner (func and BIST, slow corner); capture +0.619 ns, shift +0.788 ns | sign-off `slack` |
+| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.301 ns worst over every mode and corner (the DAC window, func and BIST, slow corner); capture +0.619 ns, shift +0.780 ns | sign-off `slack` |
 | hold | 50 ps uncertainty, slow and fast corners | +0.029 ns worst (capture, fast corner); func, shift and BIST +0.101 ns worst (fast corner) | sign-off `slack` |
-| SPI and TAP ports, scan enable | the interface's budgets from the falling edge, phases of 40 ns high and 50 ns low; setup and hold in every mode, capture included | 84 of 84: SPI and TAP setup +0.226 ns worst (`spi_miso`, slow), hold +0.263 ns (`spi_cs_n`, fast); scan enable in capture +0.472 ns setup (SCE pins, slow) and +0.134 ns hold (fast), reaching all 5,673 chain flops, 4 gate test enables and 2 stagger registers | `make port-timing` |
-| timing with the fill | setup and hold met with the fill's capacitance | not run on this database; on the first run's (commit b29d312) **-0.209 ns setup at `spi_miso` (func, slow)**, 7 of 8 pass, hold +0.095 ns worst, with the fill extracted as grounded metal (11.6% more wire capacitance) | `make fill-timing` |
+| SPI and TAP ports, scan enable | the interface's budgets from the falling edge, phases of 40 ns high and 50 ns low; setup and hold in every mode, capture included | 84 of 84: SPI and TAP setup +0.393 ns worst (`spi_miso`, slow), hold +0.226 ns (`spi_cs_n`, fast); scan enable in capture +0.472 ns setup (SCE pins, slow) and +0.135 ns hold (fast), reaching all 5,673 chain flops, 4 gate test enables and 2 stagger registers | `make port-timing` |
+| timing with the fill | setup and hold met with the fill's capacitance | 8 of 8 with the fill extracted as grounded metal (11.5% more wire capacitance): setup +0.001 ns worst (`dac_data[15]`, func, slow), `spi_miso` +0.274 ns (-0.211 ns on the second run's database), hold +0.095 ns worst | `make fill-timing` |
 | placement timing | within 5% of the period (-0.58 ns) | +0.577 ns worst over func and shift at both corners (CI of commit b29d312, the same placement inputs) | `make placement-timing` |
 | core insertion delay | at most 3.5 ns from the pad, slow corner | 2.908 ns | `make measure` |
 | clock-pin slew, port skew | 150 ps at typical; port registers near the mean | pass in both variants: clock-pin slew 90.4 ps worst; port skew in every mode within its limit, the stagger counter and the SPI output register listed as clocked apart (`[[timing.offset]]`) | sign-off `clocks` |
-| DAC window (B3) | data changes inside 0 to 4.05 ns after `dac_clk`, with about equal margins at both corners | slow 1.226 to 3.475 ns, fast 0.312 to 1.434 ns; setup margin 0.261 ns slow, hold margin 0.272 ns fast (ratio 0.96) | `make dac-timing` |
+| DAC window (B3) | data changes inside 0 to 4.05 ns after `dac_clk`, with about equal margins at both corners | slow 1.228 to 3.475 ns, fast 0.311 to 1.433 ns; setup margin 0.261 ns slow, hold margin 0.272 ns fast (ratio 0.96) | `make dac-timing` |
 | utilization | 53% | 54.2% | `make measure` |
 | routing | no violation, no overflow, signals on Metal1 to Metal5 | sign-off `routing` 6 of 6; 0 signal wires or vias above Metal5, 0 signal ports off the bond pads | sign-off `routing`, `make measure` |
 | DRC, LVS | no marker, every pin on its net | DRC 3 of 3 items (the kit's main rules and density; the extra rules off, as for every design over 10,000 cells); LVS 26 of 26 | sign-off `drc`, `lvs` |
@@ -231,9 +236,9 @@ bold.
 | scan groups | flops equal within 2% | 1.64% | `make measure` |
 | hold-buffer area | under 8% of cell area | 0.77% | `make measure` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 5.00 um, 0 violations | `make measure` |
-| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW, shift 0.22% at 38.1 mW (VDD); the capture, BIST and typical-corner runs have not run on this database (capture 0.74% at 105.1 mW on the first run's) | sign-off `ir` |
+| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW, shift 0.22% at 38.1 mW (VDD); the capture, BIST and typical-corner runs had not ended on this database at this commit (capture 0.74% at 105.1 mW on the first run's) | sign-off `ir` |
 | equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | sign-off `equiv` |
-| crossings | every crossing listed with its scheme | **failed in both variants** (capture: the start synchronizer's second stage takes the scan enable); with `strm_valid` named under `gated_by` a crossings-only run passed in both | sign-off `crossings` |
+| crossings | every crossing listed with its scheme | 23 of 23 items pass in both variants, the start synchronizer's entry naming the scan enable `strm_valid` under `gated_by` | sign-off `crossings` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 | sign-off `gatesim` |
 | four-state simulation | no control output unknown after reset | 6 of 6, 0 unknown samples on the final netlist | `make xcheck-netlist` |
 | memory BIST on the final netlist | pass, and a forced fault found | 2 of 2 | `make bist-sim` |
@@ -322,36 +327,36 @@ review row P9).
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty: the three capture items that the run of
-commit b29d312 left open are mended (`runs/constraints-falling-edge.rst`,
-second run). Still open:
-
-- Neither variant has passed as a whole since. The second run failed
-  `crossings` (mended by a `gated_by` entry after it, then passed alone in
-  both variants) and `record`. `make record` rewrote the func rows of
-  `runs/signoff.csv` from this database; its shift run was stopped before
-  it wrote, so variant shift's `record` still fails on those rows. Both
-  variants are to be run again in full.
-- The ECO's last hold step read capture at +0.059 ns, sign-off +0.029 ns:
-  the margin of 0.05 ns is about the size of the gap between the flow's
-  extraction after rerouting and sign-off's.
-
-Also open:
+`signoff/pending` is empty. Still open:
 
 - No clean-checkout run of `make signoff SIGNOFF_FLAGS=--release` has been
-  made of this base, and none can pass before the items above are closed.
-- `make fill-timing` failed at `spi_miso` on the first run's database:
-  -0.209 ns with the fill as grounded metal, where sign-off read +0.258 ns. The SPI output logic lies
-  about 1 mm from its pad; placing its register by the pad was tried and
-  made the path worse through the register's longer clock branch
-  (`runs/constraints-falling-edge.rst`).
-- The power and IR runs of capture, BIST and the typical corner, `make
-  fill-timing` and `make handoff` have not run on this database.
+  made of this base. The sign-off above ran in the project's build folder,
+  where `fill_setup` and `final` were the only stages run for commit
+  4cceff3; the earlier stages' databases came from commit e8fbe1f's flow
+  with the same inputs.
+- The variants cannot run side by side on this 48 GB machine: at seven
+  jobs each, the out-of-memory killer stopped variant shift twice this
+  session (its main process held about 16.8 GB), once with variant func
+  and two sessions of the flow's new stage beside it, and once with
+  variant func alone beside it, in its DRC. `make signoff` runs them one
+  after the other.
+- The ECO's last hold step and the `fill_setup` stage read capture hold at
+  +0.059 ns after repair, sign-off at +0.029 ns: the margin of 0.05 ns is
+  about the size of the gap between the flow's extraction and sign-off's.
+  In the `fill_setup` stage's capture step `repair_timing -hold` changed
+  no cell, yet the worst hold slack that the session reported went from
+  +0.029 ns before it to +0.059 ns after it; the cause was not traced.
+- With the fill, the DAC window's setup margin is +0.001 ns (`dac_data[15]`,
+  func, slow corner; sign-off without the fill +0.301 ns). It passes, with
+  no room left.
+- The power and IR runs of capture, BIST and the typical corner had not
+  ended on this database at this commit.
 
 These weaknesses are known and written down:
 
 - `make port-timing` and sign-off read `spi_miso` 0.053 ns apart on the
-  same extraction (+0.205 ns against +0.258 ns); the cause was not traced.
+  same extraction of the first run's database (+0.205 ns against
+  +0.258 ns); the cause was not traced.
   The check judges the worst path of each kind, not every path.
 - The SPI and TAP clocks are timed in a 90 ns period, so that both phases
   sit at their least together; the paths from an edge to the same edge one
@@ -359,8 +364,12 @@ These weaknesses are known and written down:
 
 - `make fill-timing` extracts the fill as grounded metal, an upper bound on
   the floating fill, and leaves out the Activ and GatPoly fill. On this
-  base its worst setup with the fill is -0.209 ns (`spi_miso`, open above);
-  release 1.0 read +0.134 ns.
+  base its worst setup with the fill is +0.001 ns (`dac_data[15]`); it read
+  -0.209 ns at `spi_miso` on the first run's database and +0.134 ns at
+  release 1.0. The `fill_setup` stage scales the flow's extraction by the
+  fill's average share and moves pad drivers only; a path that runs past
+  more fill than the average and that no pad driver's move can mend would
+  be found only by `make fill-timing`.
 - The Activ density is 37.1% against 35%. Fill up to 2 um of the pads
   reached 38.8% but has not been through the kit's DRC, so the 12 um
   keep-out stays.
