@@ -137,11 +137,13 @@ ports                           reference edge        min (ns)  max (ns)  at 25 
 These budgets are the ones that sign-off holds in mode func at the slow and
 fast corners, with ``spi_sclk`` and ``jtag_tck`` at their shortest phases
 (40 ns high, 50 ns low). All of them were met in the sign-off run of
-commit b29d312 (``runs/constraints-falling-edge.rst``): the SPI and TAP
-ports' worst setup slack was +0.205 ns (``spi_miso``, slow corner) and
-their worst hold slack +0.253 ns (``spi_cs_n``, fast corner), by ``make
-port-timing`` on that run's extraction, and sign-off's setup and hold in
-mode func passed at every corner. ``irq``
+commit 4cceff3's flow (``runs/constraints-falling-edge.rst``, third run),
+which ended in SIGNOFF PASS in both variants: the SPI and TAP ports' worst
+setup slack was +0.393 ns (``spi_miso``, slow corner) and their worst hold
+slack +0.226 ns (``spi_cs_n``, fast corner), by ``make port-timing`` on
+that run's extraction, and sign-off's setup and hold in mode func passed
+at every corner. With the GDS fill's capacitance ``spi_miso`` keeps
++0.274 ns (``make fill-timing``). ``irq``
 is a level that the host samples at its own pace, bounded to one core period
 from its register to the pin.
 
