@@ -370,3 +370,15 @@ The cause of the change was not traced.
 
 The routed die of this run, with the spare and tie cells in yellow, drawn
 by ``make spares``: ``runs/constraints-fill-setup-routed.png``.
+
+Power and IR runs on the same database (``signoff run --only power,ir``,
+two at a time, after both variants), VDD being the worse rail in each:
+
+============================== ============================================================
+run                            result
+============================== ============================================================
+capture, slow                  105.1 mW, 0.74% IR drop: pass (2 of 2)
+BIST, slow                     82.0 mW, 0.73%: pass (2 of 2)
+shift, typical                 46.1 mW, 0.22%: pass (2 of 2)
+func, typical                  not ended at this commit
+============================== ============================================================

@@ -184,8 +184,10 @@ On the same database `make measure` (17), `scan-sim` (8), `xcheck-netlist`
 (6), `bist-sim` (2), `dac-timing` (65), `port-timing` (84) and
 `fill-timing` (8) passed with 0 failed, `make spares` passed, `make
 pinout` found the pinout unchanged and `make handoff` wrote 15 of 15
-views. The power and IR runs of capture, BIST and the typical corner had
-not ended at this commit.
+views. The power and IR runs passed: capture 105.1 mW with 0.74% IR drop
+and BIST 82.0 mW with 0.73% at the slow corner, and at the typical corner
+shift 46.1 mW with 0.22% (VDD, the worse rail); the func run at the
+typical corner had not ended at this commit.
 
 <img src="runs/constraints-falling-edge-routed.png" width="49%"> <img src="runs/constraints-fill-setup-routed.png" width="49%">
 
@@ -206,7 +208,7 @@ left out), drawn by `make spares`.
 | utilization, hold-buffer area | 54.2%, 0.71% | 54.2%, 0.74% | 54.2%, 0.77% | 54.2%, 0.77% |
 | core clock insertion delay (slow) | 2.910 ns | 2.910 ns | 2.908 ns | 2.908 ns |
 | scan chains, groups | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% |
-| capture power and IR, slow | 105.1 mW, 0.74% | 105.1 mW, 0.74% | not run | not ended at this commit |
+| capture power and IR, slow | 105.1 mW, 0.74% | 105.1 mW, 0.74% | not run | 105.1 mW, 0.74% |
 | `make fill-timing` | 7 of 8: `spi_miso` -0.210 ns | 7 of 8: `spi_miso` -0.209 ns | not run | 8 of 8: `spi_miso` +0.274 ns, worst +0.001 ns (`dac_data[15]`, func, slow) |
 
 ## Targets and results
@@ -236,7 +238,7 @@ bold.
 | scan groups | flops equal within 2% | 1.64% | `make measure` |
 | hold-buffer area | under 8% of cell area | 0.77% | `make measure` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 5.00 um, 0 violations | `make measure` |
-| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW, shift 0.22% at 38.1 mW (VDD); the capture, BIST and typical-corner runs had not ended on this database at this commit (capture 0.74% at 105.1 mW on the first run's) | sign-off `ir` |
+| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW, shift 0.22% at 38.1 mW (VDD); capture 0.74% at 105.1 mW, BIST 0.73% at 82.0 mW; typical corner shift 0.22% at 46.1 mW (func not ended at this commit) | sign-off `ir` |
 | equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | sign-off `equiv` |
 | crossings | every crossing listed with its scheme | 23 of 23 items pass in both variants, the start synchronizer's entry naming the scan enable `strm_valid` under `gated_by` | sign-off `crossings` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 | sign-off `gatesim` |
@@ -264,7 +266,7 @@ does not contain. `bash .ci/run` installs the Debian packages that it uses.
 | `make units` | every unit test against its model |
 | `make bench`, `make mutants` | `signoff run --only lock,design,bench` (with coverage and mutants) |
 | `make vectors` | the bench's vectors from the reference model |
-| `make synth floorplan scan pdn place stitch cts grt route eco final` | the flow stages, each saving `build/flow/<stage>.odb` and rerun only when its inputs' contents change; `final` writes the GDS with seal ring and fill |
+| `make synth floorplan scan pdn place stitch cts grt route eco fill_setup final` | the flow stages, each saving `build/flow/<stage>.odb` and rerun only when its inputs' contents change; `fill_setup` judges setup with the fill's share of the wire capacitance and moves a far pad driver; `final` writes the GDS with seal ring and fill |
 | `make placement-timing` | the placed chip's setup slack in func and shift at both corners against 5% of the period |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | the GDS, the whole sign-off run of variant func and then of variant shift, power and IR drop of capture and BIST and of func and shift at the typical corner, then `measure`, `scan-sim`, `xcheck-netlist`, `bist-sim`, `dac-timing`, `port-timing` and `fill-timing` on the final database; `SIGNOFF_FLAGS=--release` applies the release bars |
@@ -349,8 +351,6 @@ review row P9).
 - With the fill, the DAC window's setup margin is +0.001 ns (`dac_data[15]`,
   func, slow corner; sign-off without the fill +0.301 ns). It passes, with
   no room left.
-- The power and IR runs of capture, BIST and the typical corner had not
-  ended on this database at this commit.
 
 These weaknesses are known and written down:
 
