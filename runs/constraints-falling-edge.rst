@@ -372,7 +372,10 @@ The routed die of this run, with the spare and tie cells in yellow, drawn
 by ``make spares``: ``runs/constraints-fill-setup-routed.png``.
 
 Power and IR runs on the same database (``signoff run --only power,ir``,
-two at a time, after both variants), VDD being the worse rail in each:
+two at a time, after both variants), VDD being the worse rail in each.
+``bash .ci/run`` from a clean clone of commit d1e8bb7 with an empty HOME
+ended with exit 0 and ``20 passed, 0 failed`` after about 20 minutes,
+beside the typical-corner runs.
 
 ============================== ============================================================
 run                            result
@@ -380,5 +383,5 @@ run                            result
 capture, slow                  105.1 mW, 0.74% IR drop: pass (2 of 2)
 BIST, slow                     82.0 mW, 0.73%: pass (2 of 2)
 shift, typical                 46.1 mW, 0.22%: pass (2 of 2)
-func, typical                  not ended at this commit
+func, typical                  107.0 mW, 0.56%: pass (2 of 2)
 ============================== ============================================================

@@ -186,8 +186,10 @@ On the same database `make measure` (17), `scan-sim` (8), `xcheck-netlist`
 pinout` found the pinout unchanged and `make handoff` wrote 15 of 15
 views. The power and IR runs passed: capture 105.1 mW with 0.74% IR drop
 and BIST 82.0 mW with 0.73% at the slow corner, and at the typical corner
-shift 46.1 mW with 0.22% (VDD, the worse rail); the func run at the
-typical corner had not ended at this commit.
+func 107.0 mW with 0.56% and shift 46.1 mW with 0.22% (VDD, the worse
+rail). `bash .ci/run` from a clean clone of commit d1e8bb7 with an empty
+HOME ended with exit 0 and `20 passed, 0 failed` after about 20 minutes,
+beside the power runs.
 
 <img src="runs/constraints-falling-edge-routed.png" width="49%"> <img src="runs/constraints-fill-setup-routed.png" width="49%">
 
@@ -238,7 +240,7 @@ bold.
 | scan groups | flops equal within 2% | 1.64% | `make measure` |
 | hold-buffer area | under 8% of cell area | 0.77% | `make measure` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 5.00 um, 0 violations | `make measure` |
-| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW, shift 0.22% at 38.1 mW (VDD); capture 0.74% at 105.1 mW, BIST 0.73% at 82.0 mW; typical corner shift 0.22% at 46.1 mW (func not ended at this commit) | sign-off `ir` |
+| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW, shift 0.22% at 38.1 mW (VDD); capture 0.74% at 105.1 mW, BIST 0.73% at 82.0 mW; typical corner func 0.56% at 107.0 mW, shift 0.22% at 46.1 mW | sign-off `ir` |
 | equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | sign-off `equiv` |
 | crossings | every crossing listed with its scheme | 23 of 23 items pass in both variants, the start synchronizer's entry naming the scan enable `strm_valid` under `gated_by` | sign-off `crossings` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 | sign-off `gatesim` |
