@@ -276,19 +276,13 @@ and put back around them.
 
 The ECO stage (``flow/scripts/eco.tcl``, described in the scan chapter)
 is followed by ``flow/scripts/fill_setup.tcl``, which judges setup with the
-capacitance of the GDS fill. The extraction of the routed database has no
-fill, so the stage scales its wire capacitance by the fill's average share
-(11.6%, measured by ``make fill-timing``). A long wire can run past more
-fill than the average: on the database of commit e8fbe1f's flow the scaled
-extraction read ``spi_miso`` at +0.153 ns and ``make fill-timing``, which
-extracts the fill as metal, at -0.211 ns. There an ``sg13g2_nand2_2``
-drove 1.4 mm of wire to the ``sg13g2_inv_8`` by the pad. The stage
-therefore moves the pad driver of every output whose slack in mode func is
-under 0.5 ns, and whose gate ahead lies over 100 um away, next to that gate,
-so that the strong cell drives the long wire. ``repair_timing`` could not
-buffer that net: it gave up once (RSZ-0075) and crashed once in its
-rebuffering. Hold is then repaired in func, shift and capture with a margin
-of 0.05 ns, and the changed cells are routed incrementally.
+GDS fill that no extraction of the routed database holds: it scales the
+wire capacitance by the fill's average share and, where an output's slack
+in mode func is under 0.5 ns and the gate ahead of the output's pad driver
+lies over 100 um away, moves that driver next to the gate, because a long
+wire can pass more fill than the average and such a net could not be
+buffered by the repair. Hold is then repaired in func, shift and capture,
+and the changes are routed.
 
 ``flow/scripts/final.tcl`` writes ``build/flow/final.odb`` and
 ``build/flow/final.def`` ahead of extraction. The GDS is streamed from the

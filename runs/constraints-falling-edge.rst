@@ -368,6 +368,12 @@ alone after func, as ``make signoff`` runs it.
 next to that register's NAND gate and two nets were routed again there.
 The cause of the change was not traced.
 
+In the ``fill_setup`` stage's capture step the worst hold slack that the
+session reported was +0.029 ns before ``repair_timing -hold`` and
++0.059 ns after it, though the repair changed no cell; the cause was not
+traced. Sign-off reads +0.029 ns (capture, fast corner). The bench's
+twelve runs took 73 s in variant func and 66 s in variant shift.
+
 The routed die of this run, with the spare and tie cells in yellow, drawn
 by ``make spares``: ``runs/constraints-fill-setup-routed.png``.
 
@@ -385,3 +391,86 @@ BIST, slow                     82.0 mW, 0.73%: pass (2 of 2)
 shift, typical                 46.1 mW, 0.22%: pass (2 of 2)
 func, typical                  107.0 mW, 0.56%: pass (2 of 2)
 ============================== ============================================================
+
+The runs compared
+-----------------
+
+The figures of each run of these constraints beside those of release 2.0's
+base, each from that run's sign-off in the project's build folder and the
+project checks on its database (none in a clean checkout or with
+``--release``). The first run's routed die, with the spare and tie cells in
+yellow, drawn by ``make spares``: ``runs/constraints-falling-edge-routed.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 base (commit b1f506f, in-place run)
+     - first run (commit b29d312, in-place)
+     - second run (commit e8fbe1f, in-place)
+     - third run (commit 4cceff3, in-place)
+   * - constraints
+     - SPI and TAP inputs from the rising edge, 50% clocks, scan enable held in every mode
+     - inputs from the falling edge, 40 ns high and 50 ns low, scan enable timed in capture
+     - the same
+     - the same
+   * - sign-off verdicts
+     - SIGNOFF PASS func and shift (``--record``)
+     - **SIGNOFF FAIL** func (crossings, slack, clocks in capture); shift not ended, the same three failed
+     - **SIGNOFF FAIL** func and shift, each 28 passed (crossings, mended after the run and passed alone; record); with the ``gated_by`` entry func then passed in full (30 passed), and shift's rerun was stopped by the out-of-memory killer
+     - SIGNOFF PASS func (30 passed) and shift (29 passed, ``--record``)
+   * - setup (worst)
+     - +0.305 ns (DAC window)
+     - +0.258 ns (``spi_miso``, func, slow)
+     - +0.279 ns (func and BIST, slow)
+     - +0.301 ns (DAC window, func and BIST, slow)
+   * - hold (worst)
+     - +0.091 ns
+     - **-0.096 ns in capture (fast)**; +0.089 ns in the other modes
+     - +0.029 ns in capture (fast); +0.101 ns in the other modes
+     - +0.029 ns in capture (fast); +0.101 ns in the other modes
+   * - DAC margins (slow setup, fast hold)
+     - 0.265 ns, 0.266 ns
+     - 0.261 ns, 0.272 ns
+     - 0.261 ns, 0.272 ns
+     - 0.261 ns, 0.272 ns
+   * - cell area, wire length
+     - 973,402 um2, 3,358,894 um
+     - 973,901 um2, 3,361,730 um
+     - 974,427 um2, 3,363,086 um
+     - 974,427 um2, 3,362,834 um
+   * - clock-pin slew (typical)
+     - 94.2 ps
+     - 92.6 ps
+     - 90.4 ps
+     - 90.4 ps
+   * - func power and IR, slow
+     - 86.4 mW, 0.55%
+     - 86.4 mW, 0.55%
+     - 86.4 mW, 0.55%
+     - 86.4 mW, 0.55%
+   * - utilization, hold-buffer area
+     - 54.2%, 0.71%
+     - 54.2%, 0.74%
+     - 54.2%, 0.77%
+     - 54.2%, 0.77%
+   * - core clock insertion delay (slow)
+     - 2.910 ns
+     - 2.910 ns
+     - 2.908 ns
+     - 2.908 ns
+   * - scan chains, groups
+     - 701 to 713 (1.71%), 1.64%
+     - 701 to 713 (1.71%), 1.64%
+     - 701 to 713 (1.71%), 1.64%
+     - 701 to 713 (1.71%), 1.64%
+   * - capture power and IR, slow
+     - 105.1 mW, 0.74%
+     - 105.1 mW, 0.74%
+     - not run
+     - 105.1 mW, 0.74%
+   * - ``make fill-timing``
+     - 7 of 8: ``spi_miso`` -0.210 ns
+     - 7 of 8: ``spi_miso`` -0.209 ns
+     - not run
+     - 8 of 8: ``spi_miso`` +0.274 ns, worst +0.001 ns (``dac_data[15]``, func, slow)

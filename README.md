@@ -105,8 +105,9 @@ hand-off's ECO option are gone. The locked files are now release 1.1's bench
 (`tb/` and `tests/cases/*.hex`) and the limits; the project keeps its own
 open items in `signoff/pending` and copies no `pending` file from the lock.
 The base built from this RTL with spare cells (below) is not yet a
-release; the figures under "Targets and results" are those of its latest
-run, which did not sign off.
+release; the figures under "Targets and results" are those of its sign-off
+in the project's build folder, made without a clean checkout and without
+`--release`.
 
 Releases 1.0 and 1.1 stay buildable from their commits, each in a clean
 checkout outside the project's folder (the lock beside the project now holds
@@ -125,56 +126,37 @@ Main holds release 1.1's function in the sources and 38 clusters of spare
 cells for metal-only fixes (532 spare cells and 152 tie cells; the
 floorplan chapter derives their count and places, the specification states
 their purpose, `runs/release-2.0.rst` records the first base built with
-them). Its constraints now follow the interface chapter's port timing and
+them). Its constraints follow the interface chapter's port timing and
 clock phases:
 
 - `spi_mosi`, `spi_cs_n`, `jtag_tms` and `jtag_tdi` take their input
-  delays from the falling edge of their clock, where they had been launched
-  from the rising one (setup had been checked with 60 ns where the
-  interface leaves 10 ns, and hold at the sampling edge itself);
+  delays from the falling edge of their clock;
 - `spi_sclk` and `jtag_tck` are timed with a 40 ns high and a 50 ns low
-  phase, the shortest that the interface now states, in a 90 ns period;
+  phase, the shortest that the interface states, in a 90 ns period;
 - mode capture times the scan enable `strm_valid` as data from the tester
   (4.63 ns into the core period, 0 ns at the earliest) to every chain
-  flop's SCE pin, the group gates' test enables and the stagger counter,
-  where every mode had held it constant;
+  flop's SCE pin, the group gates' test enables and the stagger counter;
 - the flow's ECO stage gives the 32 falling-edge SPI flops, which take the
   scan enable half a core period after the tester's change, a branch of
-  their own, and repairs setup and hold in mode capture.
+  their own, and repairs setup and hold in mode capture; its `fill_setup`
+  stage judges setup with the fill's share of the wire capacitance.
 
 `make port-timing` times what these constraints cover and is one of `make
-signoff`'s project checks; `runs/constraints-falling-edge.rst` records the
-run, with each corrected path's slack under the old and the new
-constraints.
+signoff`'s project checks.
 
 **This base is signed off in the project's build folder, not yet in a
-clean checkout or with `--release`.** The first sign-off of these
-constraints (commit b29d312's flow) failed on three items in mode capture,
-each a consequence of timing the scan enable there; commits 75b78f1 and
-e8fbe1f mend them (`runs/constraints-falling-edge.rst`, second run): the
-stitch puts each synchronizer's first stage directly ahead of its second,
-the ECO stage ends with a hold repair in every mode on the extraction of
-the routed database, and the stagger counter is listed as clocked apart
-by design. The second run (commit e8fbe1f's flow) then failed only
-`crossings`, since the start synchronizer's joined second stage takes the
-scan enable through its scan multiplexer (the entry now names
-`strm_valid` under `gated_by`), and `record`. Commit 4cceff3 adds the
-flow stage `fill_setup` after the ECO: `make fill-timing` had read
-`spi_miso` 0.21 ns short with the fill's capacitance, because a NAND
-gate drove 1.4 mm of wire to the inverter by the pad, and the stage moves
-that inverter next to the gate (third run). The flow of commit 4cceff3 ran
-`fill_setup` and `final` in the project's build folder on the ECO
-database of commit e8fbe1f's flow, whose stage inputs it shares, and
-sign-off ran on the result there, one variant after the other:
+clean checkout or with `--release`.** The database is that of commit
+4cceff3's flow: its `fill_setup` and `final` stages ran for that commit,
+on the ECO database that commit e8fbe1f's flow had built from the same
+stage inputs. Sign-off ran on it there, one variant after the other:
 
 - `SIGNOFF PASS barberry_exc-func: 30 passed; not applicable: frozen,
-  rebuilt, levels, faults` (77 minutes at seven jobs).
+  rebuilt, levels, faults`, its record compared (26 of 26) with the func
+  rows of `runs/signoff.csv`, which `make record` wrote on the ECO
+  database of commit e8fbe1f's flow.
 - `SIGNOFF PASS barberry_exc-shift: 29 passed; not applicable: frozen,
-  rebuilt, levels, faults, record` (81 minutes at fourteen jobs), run with
-  `--record`, which wrote its rows of `runs/signoff.csv` in place of
-  release 2.0's base figures instead of comparing them. The func rows,
-  which the func run compared and passed (26 of 26), were written by
-  `make record` on the database of commit e8fbe1f's flow.
+  rebuilt, levels, faults, record`, run with `--record`: it wrote its rows
+  of `runs/signoff.csv` and compared none.
 - Setup +0.301 ns worst (the DAC window, func and BIST, slow corner),
   hold +0.029 ns worst (capture, fast corner; +0.101 ns in the other
   modes), capture setup +0.619 ns; clock-pin slew 90.4 ps; DRC 3 of 3,
@@ -187,31 +169,15 @@ pinout` found the pinout unchanged and `make handoff` wrote 15 of 15
 views. The power and IR runs passed: capture 105.1 mW with 0.74% IR drop
 and BIST 82.0 mW with 0.73% at the slow corner, and at the typical corner
 func 107.0 mW with 0.56% and shift 46.1 mW with 0.22% (VDD, the worse
-rail). `bash .ci/run` from a clean clone of commit d1e8bb7 with an empty
-HOME ended with exit 0 and `20 passed, 0 failed` after about 20 minutes,
-beside the power runs.
+rail). `runs/constraints-falling-edge.rst` records the runs of these
+constraints, each corrected path's slack under the old and the new
+constraints, and the figures of each run beside those of release 2.0's
+base.
 
-<img src="runs/constraints-falling-edge-routed.png" width="49%"> <img src="runs/constraints-fill-setup-routed.png" width="49%">
+![routed die of the spare-cell base](runs/constraints-fill-setup-routed.png)
 
-The routed die of the first run (commit b29d312, left) and of the third
-(commit 4cceff3, right) with the 684 spare and tie cells in yellow (Metal4
-left out), drawn by `make spares`.
-
-| figure | release 2.0 base (commit b1f506f, in-place run) | first run (commit b29d312, in-place) | second run (commit e8fbe1f, in-place) | third run (commit 4cceff3, in-place) |
-|---|---|---|---|---|
-| constraints | SPI and TAP inputs from the rising edge, 50% clocks, scan enable held in every mode | inputs from the falling edge, 40 ns high and 50 ns low, scan enable timed in capture | the same | the same |
-| sign-off verdicts | SIGNOFF PASS func and shift (`--record`) | **SIGNOFF FAIL** func (crossings, slack, clocks in capture); shift not ended, the same three failed | **SIGNOFF FAIL** func and shift, each 28 passed (crossings, mended after the run and passed alone; record); with the `gated_by` entry func then passed in full (30 passed), and shift's rerun was stopped by the out-of-memory killer | SIGNOFF PASS func (30 passed) and shift (29 passed, `--record`) |
-| setup (worst) | +0.305 ns (DAC window) | +0.258 ns (`spi_miso`, func, slow) | +0.279 ns (func and BIST, slow) | +0.301 ns (DAC window, func and BIST, slow) |
-| hold (worst) | +0.091 ns | **-0.096 ns in capture (fast)**; +0.089 ns in the other modes | +0.029 ns in capture (fast); +0.101 ns in the other modes | +0.029 ns in capture (fast); +0.101 ns in the other modes |
-| DAC margins (slow setup, fast hold) | 0.265 ns, 0.266 ns | 0.261 ns, 0.272 ns | 0.261 ns, 0.272 ns | 0.261 ns, 0.272 ns |
-| cell area, wire length | 973,402 um2, 3,358,894 um | 973,901 um2, 3,361,730 um | 974,427 um2, 3,363,086 um | 974,427 um2, 3,362,834 um |
-| clock-pin slew (typical) | 94.2 ps | 92.6 ps | 90.4 ps | 90.4 ps |
-| func power and IR, slow | 86.4 mW, 0.55% | 86.4 mW, 0.55% | 86.4 mW, 0.55% | 86.4 mW, 0.55% |
-| utilization, hold-buffer area | 54.2%, 0.71% | 54.2%, 0.74% | 54.2%, 0.77% | 54.2%, 0.77% |
-| core clock insertion delay (slow) | 2.910 ns | 2.910 ns | 2.908 ns | 2.908 ns |
-| scan chains, groups | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% | 701 to 713 (1.71%), 1.64% |
-| capture power and IR, slow | 105.1 mW, 0.74% | 105.1 mW, 0.74% | not run | 105.1 mW, 0.74% |
-| `make fill-timing` | 7 of 8: `spi_miso` -0.210 ns | 7 of 8: `spi_miso` -0.209 ns | not run | 8 of 8: `spi_miso` +0.274 ns, worst +0.001 ns (`dac_data[15]`, func, slow) |
+The routed die of commit 4cceff3's flow with the 684 spare and tie cells
+in yellow (Metal4 left out), drawn by `make spares`.
 
 ## Targets and results
 
@@ -227,7 +193,7 @@ bold.
 | core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.301 ns worst over every mode and corner (the DAC window, func and BIST, slow corner); capture +0.619 ns, shift +0.780 ns | sign-off `slack` |
 | hold | 50 ps uncertainty, slow and fast corners | +0.029 ns worst (capture, fast corner); func, shift and BIST +0.101 ns worst (fast corner) | sign-off `slack` |
 | SPI and TAP ports, scan enable | the interface's budgets from the falling edge, phases of 40 ns high and 50 ns low; setup and hold in every mode, capture included | 84 of 84: SPI and TAP setup +0.393 ns worst (`spi_miso`, slow), hold +0.226 ns (`spi_cs_n`, fast); scan enable in capture +0.472 ns setup (SCE pins, slow) and +0.135 ns hold (fast), reaching all 5,673 chain flops, 4 gate test enables and 2 stagger registers | `make port-timing` |
-| timing with the fill | setup and hold met with the fill's capacitance | 8 of 8 with the fill extracted as grounded metal (11.5% more wire capacitance): setup +0.001 ns worst (`dac_data[15]`, func, slow), `spi_miso` +0.274 ns (-0.211 ns on the second run's database), hold +0.095 ns worst | `make fill-timing` |
+| timing with the fill | setup and hold met with the fill's capacitance | 8 of 8 with the fill extracted as grounded metal (11.5% more wire capacitance): setup +0.001 ns worst (`dac_data[15]`, func, slow), `spi_miso` +0.274 ns, hold +0.095 ns worst | `make fill-timing` |
 | placement timing | within 5% of the period (-0.58 ns) | +0.577 ns worst over func and shift at both corners (CI of commit b29d312, the same placement inputs) | `make placement-timing` |
 | core insertion delay | at most 3.5 ns from the pad, slow corner | 2.908 ns | `make measure` |
 | clock-pin slew, port skew | 150 ps at typical; port registers near the mean | pass in both variants: clock-pin slew 90.4 ps worst; port skew in every mode within its limit, the stagger counter and the SPI output register listed as clocked apart (`[[timing.offset]]`) | sign-off `clocks` |
@@ -247,7 +213,7 @@ bold.
 | four-state simulation | no control output unknown after reset | 6 of 6, 0 unknown samples on the final netlist | `make xcheck-netlist` |
 | memory BIST on the final netlist | pass, and a forced fault found | 2 of 2 | `make bist-sim` |
 | DAC samples per cycle | 1.0 in service and at the stress rate | bench 18 of 18 items pass | sign-off `bench` |
-| bench runs | all pass, under 40 s together | **92 s** in variant func, beside the light project checks; 48 s and 45 s in the release run of commit fa7c56a, also over 40 s | sign-off `bench` |
+| bench runs | all pass, under 40 s together | **73 s** in variant func and **66 s** in variant shift; 48 s and 45 s in the release run of commit fa7c56a, also over 40 s | sign-off `bench` |
 | coverage | 90% of lines and branches | 93.9% of lines and 93.1% of branches, by the main bench alone | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic, by the main bench alone at a release | 29 of 30 (96.7%), 19 of 20 (95%); the survivors are the encoder's last-cell mask bit 5 and the cell interleaver's `write_start` (weaknesses below) | sign-off `mutants` |
 | cells | about 32,000 planned, corrected to 62,400 at the first synthesis | size 2 of 2 items pass; the netlist is synthesized from the same RTL as release 2.0's base (62,505 cells) and has the same 684 spare and tie cells | sign-off `size` |
@@ -334,49 +300,43 @@ review row P9).
 `signoff/pending` is empty. Still open:
 
 - No clean-checkout run of `make signoff SIGNOFF_FLAGS=--release` has been
-  made of this base. The sign-off above ran in the project's build folder,
-  where `fill_setup` and `final` were the only stages run for commit
-  4cceff3; the earlier stages' databases came from commit e8fbe1f's flow
-  with the same inputs.
-- The variants cannot run side by side on this 48 GB machine: at seven
-  jobs each, the out-of-memory killer stopped variant shift twice this
-  session (its main process held about 16.8 GB), once with variant func
-  and two sessions of the flow's new stage beside it, and once with
-  variant func alone beside it, in its DRC. `make signoff` runs them one
-  after the other.
-- The ECO's last hold step and the `fill_setup` stage read capture hold at
-  +0.059 ns after repair, sign-off at +0.029 ns: the margin of 0.05 ns is
-  about the size of the gap between the flow's extraction and sign-off's.
-  In the `fill_setup` stage's capture step `repair_timing -hold` changed
-  no cell, yet the worst hold slack that the session reported went from
-  +0.029 ns before it to +0.059 ns after it; the cause was not traced.
+  made of this base. Its sign-off ran in the project's build folder, where
+  the stages ahead of `fill_setup` kept the databases that commit e8fbe1f's
+  flow built from the same inputs.
+- Variant shift's record was written with `--record` and not compared. The
+  func rows of `runs/signoff.csv` were written on the ECO database of
+  commit e8fbe1f's flow, ahead of the `fill_setup` stage.
+- Each sign-off variant holds about 17 GB, so on this 48 GB machine the
+  variants run one after the other, as `make signoff` runs them, with no
+  other large run beside them.
+- Capture hold is +0.029 ns worst (fast corner). The flow's extraction
+  reads it at +0.059 ns after its hold repair with a margin of 0.05 ns,
+  about the size of the gap between the flow's extraction and sign-off's;
+  the cause of the gap was not traced.
 - With the fill, the DAC window's setup margin is +0.001 ns (`dac_data[15]`,
-  func, slow corner; sign-off without the fill +0.301 ns). It passes, with
-  no room left.
+  func, slow corner; +0.301 ns without the fill). It passes with no room
+  left.
 
 These weaknesses are known and written down:
 
 - `make port-timing` and sign-off read `spi_miso` 0.053 ns apart on the
-  same extraction of the first run's database (+0.205 ns against
+  same extraction of the database of commit b29d312's flow (+0.205 ns against
   +0.258 ns); the cause was not traced.
   The check judges the worst path of each kind, not every path.
 - The SPI and TAP clocks are timed in a 90 ns period, so that both phases
   sit at their least together; the paths from an edge to the same edge one
   period later see 10 ns less than any clock that the interface allows.
-
 - `make fill-timing` extracts the fill as grounded metal, an upper bound on
-  the floating fill, and leaves out the Activ and GatPoly fill. On this
-  base its worst setup with the fill is +0.001 ns (`dac_data[15]`); it read
-  -0.209 ns at `spi_miso` on the first run's database and +0.134 ns at
-  release 1.0. The `fill_setup` stage scales the flow's extraction by the
-  fill's average share and moves pad drivers only; a path that runs past
-  more fill than the average and that no pad driver's move can mend would
-  be found only by `make fill-timing`.
+  the floating fill, and leaves out the Activ and GatPoly fill. The
+  `fill_setup` stage scales the flow's extraction by the fill's average
+  share and moves pad drivers only; a path that runs past more fill than
+  the average and that no pad driver's move can mend would be found only
+  by `make fill-timing`.
 - The Activ density is 37.1% against 35%. Fill up to 2 um of the pads
   reached 38.8% but has not been through the kit's DRC, so the 12 um
   keep-out stays.
-- The bench's twelve runs took 92 s in variant func of the run of commit
-  b29d312, beside the project checks, and 45 to 54 s together at commit fa7c56a
+- The bench's twelve runs took 73 s and 66 s in the variants func and
+  shift of this base's sign-off, and 45 to 54 s together at commit fa7c56a
   (48 s and 45 s in the release run's variants, 49 s and 54 s in two runs of
   `make bench` on the idle machine after it), against the 40 s of the plan.
   The same `make bench` at commit 38f0fd6, whose bench had nine runs, took
