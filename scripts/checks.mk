@@ -40,6 +40,14 @@ port-timing:
 # placed setup slack of every mode and corner within 5% of the period
 PLACE_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,build/flow/reports/place_$(mode)_$(corner).log))
 
+# antenna ratios of the final GDS, with the gates and metal inside the SRAMs
+# and pads (about half an hour and more on the whole die)
+GDS ?= build/flow/final.gds
+.PHONY: antenna-gds
+
+antenna-gds:
+	bash scripts/antenna_gds/run.sh $(GDS) barberry_exc build/antenna_gds
+
 .PHONY: placement-timing
 
 placement-timing: place

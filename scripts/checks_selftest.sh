@@ -124,5 +124,13 @@ expect spares_reset_open fail '^FAIL spare_03_dff_0/RESET_B: no reset drives it'
 expect spares_supply_open fail '^FAIL spare_04_inv_0/VDD: on no power net' \
   openroad -python -no_splash -exit scripts/spares/list.py "$log/spares_broken.odb" "$spares_db" "$log/spares_supply_open"
 
+# antennas of a GDS: one gate on a long Metal2 wire, alone and with a diode
+expect antenna_cases_write pass '^antenna_long_wire: wrote' \
+  klayout -b -r tests/cases/antenna_long_wire.py -rd out="$log/antenna_cases"
+expect antenna_long_wire fail '^marker Ant\.b_Metal2 gate .* ratio 242\.4 ' \
+  bash scripts/antenna_gds/run.sh "$log/antenna_cases/antenna_long_wire.gds" antenna_long_wire "$log/antenna_bad"
+expect antenna_long_wire_diode pass '^antenna_markers 0 PASS' \
+  bash scripts/antenna_gds/run.sh "$log/antenna_cases/antenna_long_wire_diode.gds" antenna_long_wire "$log/antenna_good"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
