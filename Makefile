@@ -46,7 +46,7 @@ early: build/flow/place.odb
 # beside them were stopped by the out-of-memory killer on a 48 GB machine.
 SIGNOFF_VARIANTS = func shift
 POWER_RUNS = capture:slow_1p08V_125C bist:slow_1p08V_125C func:typ_1p20V_25C shift:typ_1p20V_25C
-PROJECT_CHECKS = measure scan-sim xcheck-netlist bist-sim dac-timing port-timing fill-timing
+PROJECT_CHECKS = measure scan-sim xcheck-netlist bist-sim dac-timing port-timing fill-timing antenna-gds
 SIGNOFF_CORES ?= 14
 
 signoff: final

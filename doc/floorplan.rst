@@ -262,7 +262,22 @@ shape.
 Routing and final layout
 ------------------------
 
-Global routing (``flow/scripts/grt.tcl``) reserves 65% of Metal2, 50% of
+Global routing (``flow/scripts/grt.tcl``) first puts an ``sg13g2_antennanp``
+beside every signal input of an SRAM or pad and beside every gate that an
+SRAM or pad output drives (``flow/scripts/macro_diodes.tcl``). The
+abstracts of those blocks hide gates and metal that ``check_antennas`` does
+not count: the pads' views carry no antenna values, and an SRAM's own wire
+behind an input takes up to 41% of the limit. A diode on the same net within
+40 um of the pin joins the pin's part of the net to diffusion on Metal1 or
+Metal2; the rows stop 20 um off the SRAMs, so the diodes stand in the first
+rows below their pins. Each later stage that puts a buffer in front of such
+a pin gives the pin's new net a diode before it routes the change, and
+``flow/scripts/final.tcl`` reports every pin without one within 40 um
+(``build/flow/reports/final_macro_diodes.rpt``). ``make antenna-gds`` then
+measures the antenna ratios on the final GDS with the gates and metal inside
+the blocks (see the verification chapter).
+
+Global routing then reserves 65% of Metal2, 50% of
 Metal3 and 15% of Metal4 and Metal5 for the detailed router, and then
 repairs setup and hold again on the routed parasitics, because setup reads
 about 0.4 ns worse there than on placement parasitics.
