@@ -267,13 +267,13 @@ beside every signal input of an SRAM or pad and beside every gate that an
 SRAM or pad output drives (``flow/scripts/macro_diodes.tcl``). The
 abstracts of those blocks hide gates and metal that ``check_antennas`` does
 not count: the pads' views carry no antenna values, and an SRAM's own wire
-behind an input takes up to 41% of the limit. A diode on the same net within
-40 um of the pin joins the pin's part of the net to diffusion on Metal1 or
-Metal2; the rows stop 20 um off the SRAMs, so the diodes stand in the first
-rows below their pins. Each later stage that puts a buffer in front of such
+behind an input takes up to 41% of the limit. A diode on the same net near
+the pin gives the pin's part of the net a diffusion of its own through a
+short wire; the rows stop 20 um off the SRAMs and further off the pads, so
+the diodes stand in the first rows in front of their pins. Each later stage that puts a buffer in front of such
 a pin gives the pin's new net a diode before it routes the change, and
-``flow/scripts/final.tcl`` reports every pin without one within 40 um
-(``build/flow/reports/final_macro_diodes.rpt``). ``make antenna-gds`` then
+``flow/scripts/final.tcl`` reports every pin without one within 40 um of
+the nearest row spot (``build/flow/reports/final_macro_diodes.rpt``). ``make antenna-gds`` then
 measures the antenna ratios on the final GDS with the gates and metal inside
 the blocks (see the verification chapter).
 

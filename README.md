@@ -144,80 +144,91 @@ clock phases:
 `make port-timing` times what these constraints cover and is one of `make
 signoff`'s project checks.
 
-**This base is signed off in the project's build folder, not yet in a
-clean checkout or with `--release`.** The database is that of commit
-4cceff3's flow: its `fill_setup` and `final` stages ran for that commit,
-on the ECO database that commit e8fbe1f's flow had built from the same
-stage inputs. Sign-off ran on it there, one variant after the other:
+Main also puts an antenna diode beside every signal pin where a net
+crosses the edge of an SRAM or a pad (commit fe404e0; the floorplan
+chapter), since those blocks' abstracts hide gates and metal that the
+flow's antenna check and sign-off's do not count, and `make antenna-gds`
+measures the antenna ratios on the final GDS with the gates and metal
+inside the blocks.
 
-- `SIGNOFF PASS barberry_exc-func: 30 passed; not applicable: frozen,
-  rebuilt, levels, faults`, its record compared (26 of 26) with the func
-  rows of `runs/signoff.csv`, which `make record` wrote on the ECO
-  database of commit e8fbe1f's flow.
-- `SIGNOFF PASS barberry_exc-shift: 29 passed; not applicable: frozen,
-  rebuilt, levels, faults, record`, run with `--record`: it wrote its rows
-  of `runs/signoff.csv` and compared none.
-- Setup +0.301 ns worst (the DAC window, func and BIST, slow corner),
-  hold +0.029 ns worst (capture, fast corner; +0.101 ns in the other
-  modes), capture setup +0.619 ns; clock-pin slew 90.4 ps; DRC 3 of 3,
-  LVS 26 of 26; func 86.4 mW with 0.55% IR drop.
+**This base is not signed off.** Its layout with the diodes was built from
+an empty build folder with the stage inputs of commit fe404e0 and judged
+there, not in a clean checkout and not with `--release`
+(`runs/antenna-diodes.rst`):
 
-On the same database `make measure` (17), `scan-sim` (8), `xcheck-netlist`
-(6), `bist-sim` (2), `dac-timing` (65), `port-timing` (84) and
-`fill-timing` (8) passed with 0 failed, `make spares` passed, `make
-pinout` found the pinout unchanged and `make handoff` wrote 15 of 15
-views. The power and IR runs passed: capture 105.1 mW with 0.74% IR drop
-and BIST 82.0 mW with 0.73% at the slow corner, and at the typical corner
-func 107.0 mW with 0.56% and shift 46.1 mW with 0.22% (VDD, the worse
-rail). `runs/constraints-falling-edge.rst` records the runs of these
-constraints, each corrected path's slack under the old and the new
-constraints, and the figures of each run beside those of release 2.0's
-base.
+- `SIGNOFF FAIL barberry_exc-func: 29 passed; failed: record`. The
+  slack passes, but capture setup fell to +0.035 ns (from +0.619 ns on
+  the layout without the diodes, commit 4cceff3's flow), so
+  `setup_slack_ns` lies 0.244 ns from the recorded 0.279 where 0.231 is
+  allowed, and `excepted_endpoints` reads 15,417 against 15,389.
+- Variant shift: its run on this layout had not ended when this was
+  written.
+- `make antenna-gds` fails: 42 markers on 10 gates of 3 nets, ratios of
+  200.1 to 200.8 against the limit of 200, none of them on a net of an
+  SRAM or pad.
+- Setup +0.035 ns worst (capture, slow corner; func and BIST +0.302 ns
+  at `dac_data[15]`, shift +0.753 ns), hold +0.053 ns worst (capture,
+  fast corner); clock-pin slew 71.1 ps; DRC 3 of 3, LVS 26 of 26; func
+  86.4 mW with 0.55% IR drop.
 
-![routed die of the spare-cell base](runs/constraints-fill-setup-routed.png)
+On the same database `make measure` (17), `scan-sim` (8),
+`xcheck-netlist` (6), `bist-sim` (2) and `dac-timing` (65) passed with 0
+failed, and `port-timing` passed 84 of 84. Not run on it: `make fill-timing`, the power and IR runs
+of capture, BIST and the typical corner, `make spares`, `make pinout` and
+`make handoff`.
 
-The routed die of commit 4cceff3's flow with the 684 spare and tie cells
-in yellow (Metal4 left out), drawn by `make spares`.
+The layout without the diodes (commit 4cceff3's flow) had signed off in
+the build folder (SIGNOFF PASS in both variants, with the project checks
+and power runs passing); `runs/constraints-falling-edge.rst` records it.
+Main no longer builds that layout.
+
+![routed die with the antenna diodes](runs/antenna-diodes-routed.png)
+
+The routed die of commit fe404e0's flow: macros, pads and placement
+density.
 
 ## Targets and results
 
-The measured column gives the sign-off of commit 4cceff3's flow in the
-project's build folder and the project checks on that database
-(`runs/constraints-falling-edge.rst`, third run), not a clean-checkout or
-release run, unless a row names another run. Power and IR drop are at the slow corner
+The measured column gives variant func's sign-off of commit fe404e0's
+flow (the layout with the antenna diodes) in the project's build folder and
+the project checks on that database (`runs/antenna-diodes.rst`), not a
+clean-checkout or release run, unless a row names another run: rows
+marked "4cceff3" come from the sign-off of the layout without the diodes
+(`runs/constraints-falling-edge.rst`, third run), which were not run again. Power and IR drop are at the slow corner
 (1.08 V, 125 C), where the specification states its targets. Misses are in
 bold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.301 ns worst over every mode and corner (the DAC window, func and BIST, slow corner); capture +0.619 ns, shift +0.780 ns | sign-off `slack` |
-| hold | 50 ps uncertainty, slow and fast corners | +0.029 ns worst (capture, fast corner); func, shift and BIST +0.101 ns worst (fast corner) | sign-off `slack` |
-| SPI and TAP ports, scan enable | the interface's budgets from the falling edge, phases of 40 ns high and 50 ns low; setup and hold in every mode, capture included | 84 of 84: SPI and TAP setup +0.393 ns worst (`spi_miso`, slow), hold +0.226 ns (`spi_cs_n`, fast); scan enable in capture +0.472 ns setup (SCE pins, slow) and +0.135 ns hold (fast), reaching all 5,673 chain flops, 4 gate test enables and 2 stagger registers | `make port-timing` |
-| timing with the fill | setup and hold met with the fill's capacitance | 8 of 8 with the fill extracted as grounded metal (11.5% more wire capacitance): setup +0.001 ns worst (`dac_data[15]`, func, slow), `spi_miso` +0.274 ns, hold +0.095 ns worst | `make fill-timing` |
+| core clock, setup | 86.4 MHz (11.574 ns), slow corner, 5% OCV, 3% uncertainty | +0.035 ns worst over every mode and corner (capture, slow corner, `strm_chan[1]` through eight hold cells); func and BIST +0.302 ns (the DAC window), shift +0.753 ns; **the record's 0.279 ns is missed by more than its 0.231 ns** | sign-off `slack`, `record` |
+| hold | 50 ps uncertainty, slow and fast corners | +0.053 ns worst (capture, fast corner); func and BIST +0.056 ns, shift +0.103 ns (fast corner) | sign-off `slack` |
+| SPI and TAP ports, scan enable | the interface's budgets from the falling edge, phases of 40 ns high and 50 ns low; setup and hold in every mode, capture included | 84 of 84: SPI and TAP setup +0.257 ns worst (`spi_miso`, slow), hold +0.259 ns (`spi_cs_n`, fast); scan enable in capture +0.297 ns setup (SCE pins, slow) and +0.256 ns hold (fast), reaching all 5,673 chain flops, 4 gate test enables and 2 stagger registers | `make port-timing` |
+| timing with the fill | setup and hold met with the fill's capacitance | 4cceff3: 8 of 8 with the fill extracted as grounded metal (11.5% more wire capacitance): setup +0.001 ns worst (`dac_data[15]`, func, slow), `spi_miso` +0.274 ns, hold +0.095 ns worst | `make fill-timing` |
 | placement timing | within 5% of the period (-0.58 ns) | +0.577 ns worst over func and shift at both corners (CI of commit b29d312, the same placement inputs) | `make placement-timing` |
-| core insertion delay | at most 3.5 ns from the pad, slow corner | 2.908 ns | `make measure` |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the mean | pass in both variants: clock-pin slew 90.4 ps worst; port skew in every mode within its limit, the stagger counter and the SPI output register listed as clocked apart (`[[timing.offset]]`) | sign-off `clocks` |
-| DAC window (B3) | data changes inside 0 to 4.05 ns after `dac_clk`, with about equal margins at both corners | slow 1.228 to 3.475 ns, fast 0.311 to 1.433 ns; setup margin 0.261 ns slow, hold margin 0.272 ns fast (ratio 0.96) | `make dac-timing` |
-| utilization | 53% | 54.2% | `make measure` |
+| core insertion delay | at most 3.5 ns from the pad, slow corner | 2.935 ns | `make measure` |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the mean | pass in variant func: clock-pin slew 71.1 ps worst; port skew in every mode within its limit, the stagger counter and the SPI output register listed as clocked apart (`[[timing.offset]]`) | sign-off `clocks` |
+| DAC window (B3) | data changes inside 0 to 4.05 ns after `dac_clk`, with about equal margins at both corners | slow 1.211 to 3.482 ns, fast 0.304 to 1.436 ns; setup margin 0.257 ns slow, hold margin 0.264 ns fast (ratio 0.97) | `make dac-timing` |
+| utilization | 53% | 54.3% | `make measure` |
 | routing | no violation, no overflow, signals on Metal1 to Metal5 | sign-off `routing` 6 of 6; 0 signal wires or vias above Metal5, 0 signal ports off the bond pads | sign-off `routing`, `make measure` |
 | DRC, LVS | no marker, every pin on its net | DRC 3 of 3 items (the kit's main rules and density; the extra rules off, as for every design over 10,000 cells); LVS 26 of 26 | sign-off `drc`, `lvs` |
 | electrical | slew, capacitance and fanout within the Liberty limits at every corner | 37 of 37 items pass | sign-off `electrical` |
 | scan chains | 8, two per group, within 5% | 701 to 713 flops (1.71%); shift simulation through all 8 passes | `make measure`, `make scan-sim` |
 | scan groups | flops equal within 2% | 1.64% | `make measure` |
-| hold-buffer area | under 8% of cell area | 0.77% | `make measure` |
+| hold-buffer area | under 8% of cell area | 0.75% | `make measure` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 5.00 um, 0 violations | `make measure` |
-| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW, shift 0.22% at 38.1 mW (VDD); capture 0.74% at 105.1 mW, BIST 0.73% at 82.0 mW; typical corner func 0.56% at 107.0 mW, shift 0.22% at 46.1 mW | sign-off `ir` |
+| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW (VDD); 4cceff3: capture 0.74% at 105.1 mW, BIST 0.73% at 82.0 mW; typical corner func 0.56% at 107.0 mW, shift 0.22% at 46.1 mW | sign-off `ir` |
 | equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | sign-off `equiv` |
-| crossings | every crossing listed with its scheme | 23 of 23 items pass in both variants, the start synchronizer's entry naming the scan enable `strm_valid` under `gated_by` | sign-off `crossings` |
+| crossings | every crossing listed with its scheme | 23 of 23 items pass in variant func, the start synchronizer's entry naming the scan enable `strm_valid` under `gated_by` | sign-off `crossings` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 | sign-off `gatesim` |
 | four-state simulation | no control output unknown after reset | 6 of 6, 0 unknown samples on the final netlist | `make xcheck-netlist` |
 | memory BIST on the final netlist | pass, and a forced fault found | 2 of 2 | `make bist-sim` |
 | DAC samples per cycle | 1.0 in service and at the stress rate | bench 18 of 18 items pass | sign-off `bench` |
-| bench runs | all pass, under 40 s together | **73 s** in variant func and **66 s** in variant shift; 48 s and 45 s in the release run of commit fa7c56a, also over 40 s | sign-off `bench` |
+| bench runs | all pass, under 40 s together | **73 s** in variant func; 48 s and 45 s in the release run of commit fa7c56a, also over 40 s | sign-off `bench` |
 | coverage | 90% of lines and branches | 93.9% of lines and 93.1% of branches, by the main bench alone | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic, by the main bench alone at a release | 29 of 30 (96.7%), 19 of 20 (95%); the survivors are the encoder's last-cell mask bit 5 and the cell interleaver's `write_start` (weaknesses below) | sign-off `mutants` |
 | cells | about 32,000 planned, corrected to 62,400 at the first synthesis | size 2 of 2 items pass; the netlist is synthesized from the same RTL as release 2.0's base (62,505 cells) and has the same 684 spare and tie cells | sign-off `size` |
 | die | 3,250 um square at RTL freeze | 3,250 x 3,250 um | sign-off `goals` |
+| antennas in the GDS | the kit's cumulative metal ratio of 200, with the gates and metal inside the SRAMs and pads | **42 markers on 10 gates of 3 nets, 200.1 to 200.8**; none on a net of an SRAM or pad; 2,704 SRAM and pad pins with a diode within 40 um | `make antenna-gds`, `final_macro_diodes.rpt` |
 
 ## Building
 
@@ -237,11 +248,11 @@ does not contain. `bash .ci/run` installs the Debian packages that it uses.
 | `make synth floorplan scan pdn place stitch cts grt route eco fill_setup final` | the flow stages, each saving `build/flow/<stage>.odb` and rerun only when its inputs' contents change; `fill_setup` judges setup with the fill's share of the wire capacitance and moves a far pad driver; `final` writes the GDS with seal ring and fill |
 | `make placement-timing` | the placed chip's setup slack in func and shift at both corners against 5% of the period |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the GDS, the whole sign-off run of variant func and then of variant shift, power and IR drop of capture and BIST and of func and shift at the typical corner, then `measure`, `scan-sim`, `xcheck-netlist`, `bist-sim`, `dac-timing`, `port-timing` and `fill-timing` on the final database; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the GDS, the whole sign-off run of variant func and then of variant shift, power and IR drop of capture and BIST and of func and shift at the typical corner, then `measure`, `scan-sim`, `xcheck-netlist`, `bist-sim`, `dac-timing`, `port-timing`, `fill-timing` and `antenna-gds` on the final database; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make record` | `runs/signoff.csv`, the figures that a release run is held to, from both variants |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode) |
 | `make pinout` | the pinout of the routed database in `build/pinout.rst`, compared with `doc/pinout.rst`; `PINOUT_FILE=doc/pinout.rst` rewrites that file |
-| `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing`, `make port-timing`, `make fill-timing` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins, the SPI and TAP ports from their clock edges and the scan enable in capture, timing with the fill) |
+| `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing`, `make port-timing`, `make fill-timing`, `make antenna-gds` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins, the SPI and TAP ports from their clock edges and the scan enable in capture, timing with the fill, antenna ratios of the GDS with the gates and metal inside the SRAMs and pads, about half an hour) |
 | `make spares` | every spare cell of the final database with its type, place, tie cell, clock leaf and reset, checked (locked, unmoved and unresized since placement, inputs tied, outputs open, supply pins joined, clock from a group clock gate, reset driven, outside the keep-outs), and pictures of the routed die with the spares marked and of the DAC stage |
 | `make spare-trial` | the fitness trial of the spares, not part of a release: one spare NAND2 and one spare flop wired in metal only on a copy of the final database, and `signoff run --only frozen,routing,drc` on it with `signoff/barberry_exc_spare_trial.toml` |
 | `make mutant-proofs` | the unit proof for a mutant that no port can see, and two broken mutations that it must reject |
@@ -299,23 +310,30 @@ review row P9).
 
 `signoff/pending` is empty. Still open:
 
-- No clean-checkout run of `make signoff SIGNOFF_FLAGS=--release` has been
-  made of this base. Its sign-off ran in the project's build folder, where
-  the stages ahead of `fill_setup` kept the databases that commit e8fbe1f's
-  flow built from the same inputs.
-- Variant shift's record was written with `--record` and not compared. The
-  func rows of `runs/signoff.csv` were written on the ECO database of
-  commit e8fbe1f's flow, ahead of the `fill_setup` stage.
-- Each sign-off variant holds about 17 GB, so on this 48 GB machine the
-  variants run one after the other, as `make signoff` runs them, with no
-  other large run beside them.
-- Capture hold is +0.029 ns worst (fast corner). The flow's extraction
-  reads it at +0.059 ns after its hold repair with a margin of 0.05 ns,
-  about the size of the gap between the flow's extraction and sign-off's;
-  the cause of the gap was not traced.
-- With the fill, the DAC window's setup margin is +0.001 ns (`dac_data[15]`,
-  func, slow corner; +0.301 ns without the fill). It passes with no room
-  left.
+- The layout with the antenna diodes is not signed off: variant func
+  fails `record` (capture setup +0.035 ns against the recorded 0.279 ns,
+  and 15,417 excepted endpoints against 15,389), and variant shift's run had not ended. The record was
+  not rewritten, since it is written only from passing checks.
+- Capture setup fell from +0.619 ns to +0.035 ns on this layout: the
+  stream inputs' path to `u_strm_if` carries eight hold cells that the
+  ECO's hold repair in capture added after reading -0.292 ns at the fast
+  corner. Why that hold was short on this layout was not traced.
+- `make antenna-gds` finds 10 gates on 3 nets over the ratio of 200
+  (200.1 to 200.8): the inputs of `u_core/u_hb_interp/_4047_`,
+  `wire9891` and `u_core/u_ifft/u_engine/fanout4006`, plain nets between
+  standard cells that pass the flow's and sign-off's antenna checks. They
+  are not repaired.
+- Not run on this layout: `make fill-timing`, the power and IR runs of
+  capture, BIST and the typical corner, `make spares`, `make pinout` and
+  `make handoff`; no clean-checkout run of `make signoff
+  SIGNOFF_FLAGS=--release`.
+- Each sign-off variant holds about 17 GB and more: beside variant func
+  at 7 jobs, variant shift at 7 jobs was stopped by the out-of-memory
+  killer (its sign-off process held 18 GB). `make signoff` runs the
+  variants one after the other, with no other large run beside them.
+- With the fill, the DAC window's setup margin was +0.001 ns on the layout
+  without the diodes (`dac_data[15]`, func, slow corner); `make
+  fill-timing` has not run on this layout.
 
 These weaknesses are known and written down:
 
