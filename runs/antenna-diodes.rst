@@ -55,7 +55,11 @@ routing, ``check_antennas``    detailed route 0 violations; 0 antenna nets in th
 sign-off, variant func         **SIGNOFF FAIL barberry_exc-func: 29 passed; failed:
                                record**; not applicable: frozen, rebuilt, levels,
                                faults (about 75 minutes at 7 jobs)
-sign-off, variant shift        not ended when this was written
+sign-off, variant shift        **SIGNOFF FAIL barberry_exc-shift: 29 passed; failed:
+                               record**; not applicable: frozen, rebuilt, levels, faults
+                               (about 80 minutes at 14 jobs, alone); ``setup_slack_ns``
+                               0.035 against 0.301 recorded, ``excepted_endpoints``
+                               15,417 against 15,389; shift 38.2 mW, 0.23% IR drop
 slack (variant func)           pass: setup +0.035 ns worst (capture, slow:
                                ``strm_chan[1]`` to ``u_strm_if/entry[47]``), func and
                                BIST +0.302 ns (``dac_data[15]``), shift +0.753 ns;

@@ -161,8 +161,9 @@ there, not in a clean checkout and not with `--release`
   the layout without the diodes, commit 4cceff3's flow), so
   `setup_slack_ns` lies 0.244 ns from the recorded 0.279 where 0.231 is
   allowed, and `excepted_endpoints` reads 15,417 against 15,389.
-- Variant shift: its run on this layout had not ended when this was
-  written.
+- `SIGNOFF FAIL barberry_exc-shift: 29 passed; failed: record`, on the
+  same two figures (setup 0.035 against the recorded 0.301 ns, excepted
+  endpoints 15,417 against 15,389); shift 38.2 mW with 0.23% IR drop.
 - `make antenna-gds` fails: 42 markers on 10 gates of 3 nets, ratios of
   200.1 to 200.8 against the limit of 200, none of them on a net of an
   SRAM or pad.
@@ -216,7 +217,7 @@ bold.
 | scan groups | flops equal within 2% | 1.64% | `make measure` |
 | hold-buffer area | under 8% of cell area | 0.75% | `make measure` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 5.00 um, 0 violations | `make measure` |
-| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW (VDD); 4cceff3: capture 0.74% at 105.1 mW, BIST 0.73% at 82.0 mW; typical corner func 0.56% at 107.0 mW, shift 0.22% at 46.1 mW | sign-off `ir` |
+| static IR drop | 2% per rail at 1.25 x peak (1.6% at peak) | func 0.55% at 86.4 mW, shift 0.23% at 38.2 mW (VDD); 4cceff3: capture 0.74% at 105.1 mW, BIST 0.73% at 82.0 mW; typical corner func 0.56% at 107.0 mW, shift 0.22% at 46.1 mW | sign-off `ir` |
 | equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | sign-off `equiv` |
 | crossings | every crossing listed with its scheme | 23 of 23 items pass in variant func, the start synchronizer's entry naming the scan enable `strm_valid` under `gated_by` | sign-off `crossings` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 | sign-off `gatesim` |
@@ -312,7 +313,7 @@ review row P9).
 
 - The layout with the antenna diodes is not signed off: variant func
   fails `record` (capture setup +0.035 ns against the recorded 0.279 ns,
-  and 15,417 excepted endpoints against 15,389), and variant shift's run had not ended. The record was
+  and 15,417 excepted endpoints against 15,389), and so does variant shift on the same figures. The record was
   not rewritten, since it is written only from passing checks.
 - Capture setup fell from +0.619 ns to +0.035 ns on this layout: the
   stream inputs' path to `u_strm_if` carries eight hold cells that the
