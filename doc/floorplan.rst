@@ -275,7 +275,7 @@ a pin gives the pin's new net a diode before it routes the change, and
 ``flow/scripts/final.tcl`` reports every pin without one within 40 um of
 the nearest row spot (``build/flow/reports/final_macro_diodes.rpt``). ``make antenna-gds`` then
 measures the antenna ratios on the final GDS with the gates and metal inside
-the blocks (see the verification chapter).
+the blocks (the README's command table).
 
 Global routing then reserves 65% of Metal2, 50% of
 Metal3 and 15% of Metal4 and Metal5 for the detailed router, and then
@@ -288,6 +288,18 @@ Metal2 to Metal5, which reaches the cell pins on Metal1. Decap cells are not use
 M1.b beside other cells. Nets that still break an antenna rule after
 detailed routing get diodes in a second round, with the filler taken out
 and put back around them.
+
+After each detailed route of the ECO and ``fill_setup`` stages, every gate
+whose cumulative antenna ratio ``check_antennas`` reads within 10% of the
+limit of 200 gets a diode beside it, and its net is routed again.
+``check_antennas`` counts the gate areas of the cells' LEF, while the
+kit's deck counts the gates drawn in the GDS and reads such a net slightly
+higher: on the layout of commit fe404e0's flow it read three nets at 200.1
+to 200.8 where ``check_antennas`` had read 198.4 to 199.9, and
+``repair_antennas`` on a routed database repairs only what
+``check_antennas`` reads over the limit, whatever its margin.
+``flow/scripts/final.tcl`` lists every gate still within 10% of the limit
+(``build/flow/reports/final_antenna_margin.rpt``).
 
 The ECO stage (``flow/scripts/eco.tcl``, described in the scan chapter)
 is followed by ``flow/scripts/fill_setup.tcl``, which judges setup with the

@@ -65,11 +65,19 @@ pulse's falling edge. The flow's ECO stage repairs setup and hold in mode
 capture, and ``make port-timing`` reports the worst path to each group of
 pins and counts the pins that ``strm_valid`` reaches.
 
-The ECO stage's first hold repairs read placement estimates for the nets
-that they create, and its later route and mend steps resize and split some
-of them again. It therefore ends with a hold repair in each of func, shift
-and capture on the extraction of the routed and mended database, with a
-margin of 0.05 ns, and routes the delay cells that this adds.
+The ECO stage repairs hold only in sessions that read the extraction
+alone. Once ``estimate_parasitics -placement`` has run in a session,
+``repair_timing`` puts a placement estimate in place of the extraction on
+each net that it examines, and can so read a short path as met: the steps
+that take placement estimates for the nets that they create (the
+electrical repair, and the scan enable's branch in capture) leave hold to a
+session of their own. Each hold repair reads the extraction again after a
+round and goes on while hold is short on it. The nets that the repairs
+create have no extraction and are timed without wire, and the later route
+and mend steps resize and split some of them again, so the stage ends with
+a hold repair in each of func, shift and capture on the extraction of the
+routed and mended database, with a margin of 0.05 ns, and routes the delay
+cells that this adds.
 
 Because ``strm_valid`` is a port input in capture, sign-off's port-skew
 check counts every register that the scan enable reaches. The stagger

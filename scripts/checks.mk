@@ -53,3 +53,10 @@ antenna-gds:
 placement-timing: place
 	$(MAKE) --no-print-directory flow-reports REPORT_STAGE=place
 	$(PYTHON) scripts/placement_timing/check.py $(PLACE_REPORTS)
+
+# which endpoints the reset bound covers before global routing and on the
+# final database (a report, not a check)
+.PHONY: reset-reach
+
+reset-reach:
+	bash scripts/reset_reach/run.sh build/flow/cts.odb $(DATABASE)

@@ -119,7 +119,7 @@ switch $step {
         report_worst_slack -max -digits 3
         report_worst_slack -min -digits 3
         report_checks -path_delay max -to [get_ports spi_miso] -fields {cap slew} -digits 3
-        repair_timing -hold -hold_margin 0.05 -verbose
+        repair_hold_extracted 0.05 fill
         report_worst_slack -min -digits 3
         write_db $flow_dir/edit.odb
     }
@@ -130,7 +130,7 @@ switch $step {
         read_db_parasitics fill
         report_worst_slack -max -digits 3
         report_worst_slack -min -digits 3
-        repair_timing -hold -hold_margin 0.05 -verbose
+        repair_hold_extracted 0.05 fill
         report_worst_slack -min -digits 3
         write_db $flow_dir/edit.odb
     }
