@@ -89,6 +89,82 @@ proc move_pad_drivers {margin} {
     return $moved
 }
 
+# Loads that leave the stream inputs' delay chains
+# The ECO stage puts a chain of delay cells after each stream data input's
+# pad, in front of all its loads, and judges the chain's setup before the
+# chain's nets are routed (delay_inputs_at_pads in eco.tcl). Among the loads
+# stand the scan inputs of chains, whose paths already carry delay cells of
+# their own for shift: on the ECO database of commit cfc73cd's flow the
+# path from strm_data[1] through the chain to the first flop of chain 1 read
+# -0.126 ns in mode capture at the slow corner with the fill's share
+# (+0.047 ns without it), where a chain cell drives 0.136 pF of wire. A load
+# of a chain whose setup slack in capture is under setup_floor ns moves back
+# to the pad's net, ahead of the chain, where its hold slack less the
+# chain's delay at the fast corner keeps the margin; the route step routes
+# both nets again.
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc min_arrival {pin} {
+    set arrival ""
+    foreach property {arrival_min_rise arrival_min_fall} {
+        set value [get_property [get_pins $pin] $property]
+        if {[string is double -strict $value] && ($arrival eq "" || $value < $arrival)} {
+            set arrival $value
+        }
+    }
+    return $arrival
+}
+
+proc trim_pad_chains {setup_floor margin} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match pad_hold_* [$inst getName]]} continue
+        # the last cell of a chain drives no other cell of it
+        set out [[$inst findITerm X] getNet]
+        set last 1
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal] && [string match pad_hold_* [[$iterm getInst] getName]]} {
+                set last 0
+            }
+        }
+        if {!$last} continue
+        set head $inst
+        while {1} {
+            set driver [net_driver [[$head findITerm A] getNet]]
+            if {$driver eq "NULL" || ![string match pad_hold_* [[$driver getInst] getName]]} break
+            set head [$driver getInst]
+        }
+        set pad_net [[$head findITerm A] getNet]
+        set start [min_arrival [pin_name [$head findITerm A]]]
+        set end [min_arrival [pin_name [$inst findITerm X]]]
+        if {$start eq "" || $end eq ""} {
+            error "pad chain of [$pad_net getName]: no arrival at its ends"
+        }
+        set delay [expr {$end - $start}]
+        foreach load [$out getITerms] {
+            if {![$load isInputSignal] || [is_diode [$load getInst]]} continue
+            set pin [get_pins [pin_name $load]]
+            set setup [get_property $pin slack_max]
+            set hold [get_property $pin slack_min]
+            if {![string is double -strict $setup] || $setup >= $setup_floor} continue
+            set verdict kept
+            if {[string is double -strict $hold] && $hold - $delay >= $margin} {
+                $load disconnect
+                $load connect $pad_net
+                set verdict "moved to [$pad_net getName]"
+                incr moved
+            }
+            puts [format "pad chain %s: %s setup %.3f hold %.3f chain %.3f ns, %s" [$inst getName] \
+                [pin_name $load] $setup $hold $delay $verdict]
+        }
+    }
+    puts "pad chains: $moved loads moved ahead of their chain"
+    return $moved
+}
+
 switch $step {
     extract {
         # The database is written ahead of the extraction, which drops the
@@ -130,6 +206,9 @@ switch $step {
         read_db_parasitics fill
         report_worst_slack -max -digits 3
         report_worst_slack -min -digits 3
+        if {$step eq "capture"} {
+            trim_pad_chains 0.3 0.1
+        }
         repair_hold_extracted 0.05 fill
         report_worst_slack -min -digits 3
         write_db $flow_dir/edit.odb
