@@ -165,6 +165,26 @@ proc trim_pad_chains {setup_floor margin} {
     return $moved
 }
 
+# the nets whose pins differ from the record's
+proc rewired_nets {record} {
+    set file [open $record]
+    while {[gets $file line] >= 0} {
+        if {[lindex $line 0] eq "net"} {
+            set old([lindex $line 1]) [lindex $line 2]
+        }
+    }
+    close $file
+    set rewired {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![info exists old($name)] || $old($name) ne [net_pins $net]} {
+            lappend rewired $name
+        }
+    }
+    return $rewired
+}
+
 switch $step {
     extract {
         # The database is written ahead of the extraction, which drops the
@@ -221,7 +241,10 @@ switch $step {
         foreach inst $changed {
             puts "  [$inst getName] [[$inst getMaster] getName]"
         }
-        if {[llength $changed] > 0} {
+        # a load moved ahead of its pad chain changes two nets and no cell
+        set rewired [rewired_nets $flow_dir/record.txt]
+        puts "setup with the fill: [llength $rewired] nets with other pins"
+        if {[llength $changed] > 0 || [llength $rewired] > 0} {
             reroute_changes $flow_dir/record.txt
         } else {
             filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
