@@ -178,6 +178,23 @@ failed, and `port-timing` passed 84 of 84. Not run on it: `make fill-timing`, th
 of capture, BIST and the typical corner, `make spares`, `make pinout` and
 `make handoff`.
 
+**A new layout is being judged.** The causes of these misses were traced
+and mended in the flow (`runs/capture-hold-antenna-margin.rst`): the
+ECO's capture step had judged the stream inputs' hold through
+`repair_timing`'s own placement estimates, so hold is now repaired only in
+sessions that read the extraction alone, and each stream data input gets a
+chain of delay cells after its pad; the excepted endpoints that grew are
+antenna diode pins on the reset nets, which carry no timing check (`make
+reset-reach`); and every gate within 10% of a cumulative antenna limit now
+gets a diode after each detailed route of the ECO and `fill_setup`. The
+flow of commit 38dd2a9 built that layout from the route stage in the build
+folder: the ECO's last hold step in capture read +0.101 ns and added no
+cell, and one gate stayed within 10% of an antenna limit (194.55, with a
+diode beside it). Its sign-off, power runs and project checks had been
+started and had not ended when the figures here were last written, so the
+misses below, which are those of commit fe404e0's layout, stay listed in
+`signoff/pending` until they have run.
+
 The layout without the diodes (commit 4cceff3's flow) had signed off in
 the build folder (SIGNOFF PASS in both variants, with the project checks
 and power runs passing); `runs/constraints-falling-edge.rst` records it.
@@ -256,6 +273,7 @@ does not contain. `bash .ci/run` installs the Debian packages that it uses.
 | `make xcheck-rtl`, `make measure`, `make scan-sim`, `make bist-sim`, `make dac-timing`, `make port-timing`, `make fill-timing`, `make antenna-gds` | the project's own checks (four-state reset, layout figures, scan shift, BIST through the TAP on the final netlist, the DAC window at the pins, the SPI and TAP ports from their clock edges and the scan enable in capture, timing with the fill, antenna ratios of the GDS with the gates and metal inside the SRAMs and pads, about half an hour) |
 | `make spares` | every spare cell of the final database with its type, place, tie cell, clock leaf and reset, checked (locked, unmoved and unresized since placement, inputs tied, outputs open, supply pins joined, clock from a group clock gate, reset driven, outside the keep-outs), and pictures of the routed die with the spares marked and of the DAC stage |
 | `make spare-trial` | the fitness trial of the spares, not part of a release: one spare NAND2 and one spare flop wired in metal only on a copy of the final database, and `signoff run --only frozen,routing,drc` on it with `signoff/barberry_exc_spare_trial.toml` |
+| `make reset-reach` | a report, not a check: the endpoints that the reset bound covers in func and shift on the database after the clock tree and on the final one, those on antenna diodes counted apart, and whether the rest are the same pins |
 | `make mutant-proofs` | the unit proof for a mutant that no port can see, and two broken mutations that it must reject |
 
 `build/` holds every result and is not part of the repository. On the build machine (15
@@ -309,21 +327,38 @@ review row P9).
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty. Still open:
+`signoff/pending` lists the misses of the layout of commit fe404e0's
+flow: the record's `setup_slack_ns` and `excepted_endpoints`, and `make
+antenna-gds`. Still open:
+
+- The whole `make signoff` (both variants, the power and IR runs and every
+  project check, `fill-timing` and `antenna-gds` among them) and the
+  hand-off views on the layout of commit 38dd2a9's flow, whose causes of
+  the misses below are mended (`runs/capture-hold-antenna-margin.rst`):
+  started, not ended when this was written.
 
 - The layout with the antenna diodes is not signed off: variant func
   fails `record` (capture setup +0.035 ns against the recorded 0.279 ns,
   and 15,417 excepted endpoints against 15,389), and so does variant shift on the same figures. The record was
   not rewritten, since it is written only from passing checks.
-- Capture setup fell from +0.619 ns to +0.035 ns on this layout: the
+- Capture setup fell from +0.619 ns to +0.035 ns on that layout: the
   stream inputs' path to `u_strm_if` carries eight hold cells that the
   ECO's hold repair in capture added after reading -0.292 ns at the fast
-  corner. Why that hold was short on this layout was not traced.
+  corner, because the capture step's repair had judged those paths on its
+  own placement estimates (traced in `runs/capture-hold-antenna-margin.rst`;
+  mended in the flow from commit cd5e2f6).
 - `make antenna-gds` finds 10 gates on 3 nets over the ratio of 200
   (200.1 to 200.8): the inputs of `u_core/u_hb_interp/_4047_`,
   `wire9891` and `u_core/u_ifft/u_engine/fanout4006`, plain nets between
-  standard cells that pass the flow's and sign-off's antenna checks. They
-  are not repaired.
+  standard cells that pass the flow's and sign-off's antenna checks, where
+  `check_antennas` read 198.4 to 199.9. The flow from commit cfc73cd gives
+  every gate within 10% of a limit a diode; `make antenna-gds` has not yet
+  run on its layout.
+- The delay chains at the stream pads stand in front of every load of the
+  pad; `fill_setup` moves a load back where its capture setup is short and
+  its hold allows, and one load (`u_strm_if/hold9752`) keeps a chain about
+  0.7 ns longer than its hold needs. A chain in front of the short loads
+  alone was not built.
 - Not run on this layout: `make fill-timing`, the power and IR runs of
   capture, BIST and the typical corner, `make spares`, `make pinout` and
   `make handoff`; no clean-checkout run of `make signoff
