@@ -33,4 +33,4 @@ constraints-falling-edge-b29d312,signoff,0.258,not read,-0.096,0,0,973901
 constraints-capture-items-e8fbe1f,signoff,0.279,not read,0.029,0,0,974427
 constraints-fill-setup-4cceff3,signoff,0.301,not read,0.029,0,0,974427
 antenna-diodes-fe404e0,signoff,0.035,not read,0.053,0,0,989130
-capture-hold-antenna-margin-38dd2a9,flow only,not run,not read,not run,0,0,not read
+capture-hold-antenna-margin-38dd2a9,fill_setup,0.199,not read,0.055,not read,0,not read
