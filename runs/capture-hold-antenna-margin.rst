@@ -156,9 +156,28 @@ antenna diodes in the ECO       23 by ``repair_antennas``, 22 at the 10% margin 
 utilization (``final.log``)     54%
 =============================== ==============================================================
 
-Sign-off, the power and IR runs and the project checks of ``make
-signoff`` were started on this database and had not ended when this
-record was written; their results are not part of it. The run of
+Project checks on this database, run beside sign-off's variant func (the
+commands of ``make signoff`` and of the hand-off, started by hand in the
+build folder):
+
+=============================== ==============================================================
+check                           result
+=============================== ==============================================================
+``make antenna-gds``            **0 markers, PASS** (the earlier layout: 42 markers on 3 nets)
+``make measure``                17 passed, 0 failed: utilization 54.3%, core insertion
+                                2.935 ns, hold buffers 0.76% of the cell area
+``make scan-sim``               8 passed, 0 failed: all eight chains shift through the pad
+                                chains of their scan inputs
+``make xcheck-netlist``         6 passed, 0 failed
+``make bist-sim``               2 passed, 0 failed
+``make spares``                 0 failed
+``make pinout``                 equal to ``doc/pinout.rst`` but for its source line
+=============================== ==============================================================
+
+Sign-off's variants, the power and IR runs, ``make dac-timing``, ``make
+port-timing``, ``make fill-timing``, ``make reset-reach`` and ``make
+handoff`` had not ended when this record was last written; their results
+are not part of it. The run of
 ``make signoff``'s steps (variants func and then shift with ``--record``,
 with the project checks, the power runs and the hand-off beside them) is
 therefore still owed on this layout, and the misses of the earlier layout

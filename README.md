@@ -327,9 +327,12 @@ review row P9).
 
 ## Open items and weaknesses
 
-`signoff/pending` lists the misses of the layout of commit fe404e0's
-flow: the record's `setup_slack_ns` and `excepted_endpoints`, and `make
-antenna-gds`. Still open:
+`signoff/pending` lists the record's misses on the layout of commit
+fe404e0's flow, `setup_slack_ns` and `excepted_endpoints`, until sign-off
+has run on the new layout. On the layout of commit 38dd2a9's flow `make
+antenna-gds` passes with 0 markers, and `measure` (17), `scan-sim` (8),
+`xcheck-netlist` (6), `bist-sim` (2) and `spares` pass with 0 failed
+(`runs/capture-hold-antenna-margin.rst`). Still open:
 
 - The whole `make signoff` (both variants, the power and IR runs and every
   project check, `fill-timing` and `antenna-gds` among them) and the
