@@ -174,7 +174,28 @@ check                           result
 ``make pinout``                 equal to ``doc/pinout.rst`` but for its source line
 =============================== ==============================================================
 
-Sign-off's variants, the power and IR runs, ``make dac-timing``, ``make
+Sign-off's variant func, run with ``--record`` at 14 jobs on this
+database (so that ``record`` is not applicable in it; ``runs/signoff.csv``
+is committed only once every check has passed on the layout):
+
+    SIGNOFF PASS barberry_exc-func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+- Setup, worst of each mode at the slow corner: func and BIST +0.302 ns
+  (``dac_data[15]``, as on the earlier layout), shift +0.753 ns, capture
+  +0.098 ns. The capture path runs from ``strm_data[3]``, the scan input
+  of chain 3, through its pad's chain of four delay cells and the three
+  delay cells that shift's hold put ahead of ``u_strm_if/u_wr_sync/meta[0]``'s
+  scan input (``SCD``); ``u_strm_if/hold9752`` is the load that
+  ``fill_setup`` kept on the chain. The earlier layout's worst capture path
+  was +0.035 ns, on ``strm_chan[1]``'s eight delay cells.
+- Hold, worst of each mode at the fast corner: func and BIST +0.055 ns,
+  shift +0.103 ns, capture +0.103 ns.
+- ``excepted_endpoints`` 15,417, the same figure as on the earlier layout;
+  ``setup_slack_ns`` 0.098 ns, within 0.231 ns of the 0.279 ns on record.
+- Power 86.4 mW and 0.55% IR drop (func, slow corner); DRC 0
+  violations, LVS, antenna, electrical 37 of 37, clocks 53 of 53.
+
+Variant shift, the power and IR runs, ``make dac-timing``, ``make
 port-timing``, ``make fill-timing``, ``make reset-reach`` and ``make
 handoff`` had not ended when this record was last written; their results
 are not part of it. The run of
