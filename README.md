@@ -190,10 +190,15 @@ gets a diode after each detailed route of the ECO and `fill_setup`. The
 flow of commit 38dd2a9 built that layout from the route stage in the build
 folder: the ECO's last hold step in capture read +0.101 ns and added no
 cell, and one gate stayed within 10% of an antenna limit (194.55, with a
-diode beside it). Its sign-off, power runs and project checks had been
-started and had not ended when the figures here were last written, so the
-misses below, which are those of commit fe404e0's layout, stay listed in
-`signoff/pending` until they have run.
+diode beside it). On it, in the build folder, variant func ends in
+`SIGNOFF PASS barberry_exc-func: 29 passed` (run with `--record`, so that
+`record` was not applicable; setup +0.098 ns worst, in capture, hold
++0.055 ns), and `make antenna-gds` passes with 0 markers. Variant shift,
+the power runs and the remaining project checks had not ended when the
+figures here were last written, and `runs/signoff.csv` has not been
+renewed; `signoff/pending` keeps the record's `excepted_endpoints`
+(15,417 against 15,389, antenna diode pins on the reset nets) until it
+is.
 
 The layout without the diodes (commit 4cceff3's flow) had signed off in
 the build folder (SIGNOFF PASS in both variants, with the project checks
@@ -327,9 +332,8 @@ review row P9).
 
 ## Open items and weaknesses
 
-`signoff/pending` lists the record's misses on the layout of commit
-fe404e0's flow, `setup_slack_ns` and `excepted_endpoints`, until sign-off
-has run on the new layout. On the layout of commit 38dd2a9's flow `make
+`signoff/pending` lists the record's `excepted_endpoints`, 15,417 on
+both layouts against 15,389 on record. On the layout of commit 38dd2a9's flow `make
 antenna-gds` passes with 0 markers, and `measure` (17), `scan-sim` (8),
 `xcheck-netlist` (6), `bist-sim` (2) and `spares` pass with 0 failed
 (`runs/capture-hold-antenna-margin.rst`). Still open:
