@@ -195,10 +195,43 @@ is committed only once every check has passed on the layout):
 - Power 86.4 mW and 0.55% IR drop (func, slow corner); DRC 0
   violations, LVS, antenna, electrical 37 of 37, clocks 53 of 53.
 
-Variant shift, the power and IR runs, ``make dac-timing``, ``make
-port-timing``, ``make fill-timing``, ``make reset-reach`` and ``make
-handoff`` had not ended when this record was last written; their results
-are not part of it. The run of
+Project checks that read the func variant's extraction, run beside
+variant shift:
+
+=============================== ==============================================================
+check                           result
+=============================== ==============================================================
+``make dac-timing``             65 passed, 0 failed
+``make port-timing``            84 passed, 0 failed: ``spi_miso`` setup +0.257 ns (slow)
+``make fill-timing``            **7 passed, 1 failed**: ``spi_miso`` -0.135 ns of setup in
+                                mode func at the slow corner with the fill extracted as
+                                metal (11.5% more wire capacitance); every other figure
+                                passes, shift +0.386 ns, hold +0.067 ns worst
+``make reset-reach``            func 105 before global routing, 108 on the final database,
+                                3 on antenna diodes; shift 3,300 and 3,314, 14 on antenna
+                                diodes; the other endpoints are the same pins
+=============================== ==============================================================
+
+The ``spi_miso`` miss: the SPI output register's ``sg13g2_nand2_2``
+(``u_spi_regs/_0956_``) drives 0.224 pF of wire, at a slew of 1.09 ns, to
+the ``sg13g2_inv_8`` ``_0957_``, which now drives the pad through an
+``sg13g2_buf_16`` (``rebuffer9606``) that the ECO's setup repair in mode
+func put there. ``fill_setup`` moves a pad's driver next to the gate ahead
+of it where that gate lies over 100 um away; here the driver is the
+buffer and its gate the inverter 3 um from it, so nothing moved, and its
+scaled extraction read +0.199 ns, under its margin of 0.5 ns but with no
+move to make. The long wire lies one cell further back. A move that walks
+back through such buffers and inverters to the long wire would mend it; it
+was not built or run. On the layout without the diodes the same path read
++0.274 ns in ``make fill-timing``, where the repair had put no buffer
+there.
+
+Power and IR runs (``--only power,ir``, slow corner): capture 105.2 mW
+with 0.74% IR drop, BIST 82.2 mW with 0.74%, each 2 of 2 passed.
+
+Variant shift, the power and IR runs of the typical corner and ``make
+handoff`` had not ended when this record was last written; what ended is
+above. The run of
 ``make signoff``'s steps (variants func and then shift with ``--record``,
 with the project checks, the power runs and the hand-off beside them) is
 therefore still owed on this layout, and the misses of the earlier layout

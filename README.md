@@ -193,12 +193,17 @@ cell, and one gate stayed within 10% of an antenna limit (194.55, with a
 diode beside it). On it, in the build folder, variant func ends in
 `SIGNOFF PASS barberry_exc-func: 29 passed` (run with `--record`, so that
 `record` was not applicable; setup +0.098 ns worst, in capture, hold
-+0.055 ns), and `make antenna-gds` passes with 0 markers. Variant shift,
-the power runs and the remaining project checks had not ended when the
-figures here were last written, and `runs/signoff.csv` has not been
-renewed; `signoff/pending` keeps the record's `excepted_endpoints`
-(15,417 against 15,389, antenna diode pins on the reset nets) until it
-is.
++0.055 ns), and `make antenna-gds` passes with 0 markers. **`make fill-timing` fails
+there**: `spi_miso` reads -0.135 ns of setup with the fill extracted as
+metal (func, slow corner), because the ECO's setup repair put a buffer
+between the SPI output's inverter and its pad, so `fill_setup`'s move of
+the pad's driver found nothing to move while the gate one cell further
+back still drives the long wire; a move that walks back to that wire was
+not built. `signoff/pending` lists it, and keeps the record's
+`excepted_endpoints` (15,417 against 15,389, antenna diode pins on the
+reset nets), since `runs/signoff.csv` is renewed only once everything
+passes. Variant shift, the typical corner's power runs and `make handoff`
+had not ended when the figures here were last written.
 
 The layout without the diodes (commit 4cceff3's flow) had signed off in
 the build folder (SIGNOFF PASS in both variants, with the project checks
@@ -333,7 +338,8 @@ review row P9).
 ## Open items and weaknesses
 
 `signoff/pending` lists the record's `excepted_endpoints`, 15,417 on
-both layouts against 15,389 on record. On the layout of commit 38dd2a9's flow `make
+both layouts against 15,389 on record, and `make fill-timing`'s
+`spi_miso` miss (-0.135 ns). On the layout of commit 38dd2a9's flow `make
 antenna-gds` passes with 0 markers, and `measure` (17), `scan-sim` (8),
 `xcheck-netlist` (6), `bist-sim` (2) and `spares` pass with 0 failed
 (`runs/capture-hold-antenna-margin.rst`). Still open:
