@@ -40,10 +40,11 @@ file mkdir $flow_dir/reports
 # the long wire. repair_timing could not buffer such a net here: on the
 # database of commit e8fbe1f's flow it gave up at spi_miso once (RSZ-0075)
 # and crashed in its rebuffering once (signal 11 in getPinGridPositions),
-# so this stage does not call it. The pad's
-# driver of every output whose setup slack is under margin ns and whose gate
-# ahead lies over 100 um away moves to that gate, so that the strong cell
-# drives the long wire. The route step puts it into a legal row.
+# so this stage does not call it. For every output whose setup slack is
+# under margin ns, the pad's driver, and the buffers or inverters behind it
+# up to the first gate over 100 um away, move to that gate, so that the
+# strong cell drives the long wire. The route step puts them into legal
+# rows.
 proc move_pad_drivers {margin} {
     set block [ord::get_db_block]
     set far [expr {100 * [$block getDbUnitsPerMicron]}]
@@ -66,25 +67,47 @@ proc move_pad_drivers {margin} {
         set input [[$pad findITerm c2p] getNet]
         set driver [net_driver $input]
         if {$driver eq "NULL"} continue
-        set cell [$driver getInst]
-        set inputs {}
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs $iterm
+        # Walk back from the pad's driver through cells of one input whose
+        # output drives the next cell alone, up to the first long wire, and
+        # move the cells walked next to the gate that drives that wire. A
+        # repair buffer between the driver and the pad would otherwise hide
+        # the long wire one cell back: on the layout of commit 38dd2a9's
+        # flow spi_miso read -0.135 ns in make fill-timing so.
+        set chain [list [$driver getInst]]
+        while {[llength $chain] <= 3} {
+            set cell [lindex $chain end]
+            set inputs {}
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend inputs $iterm
+                }
             }
+            if {[llength $inputs] != 1} break
+            set gate [net_driver [[lindex $inputs 0] getNet]]
+            if {$gate eq "NULL"} break
+            lassign [$cell getLocation] cx cy
+            lassign [[$gate getInst] getLocation] gx gy
+            set distance [expr {abs($cx - $gx) + abs($cy - $gy)}]
+            puts "[$bterm getName]: slack [format %.3f $slack], [$cell getName] [expr {$distance / [$block getDbUnitsPerMicron]}] um from [[$gate getInst] getName]"
+            if {$distance > $far} {
+                foreach inst $chain {
+                    $inst setLocation $gx $gy
+                    $inst setPlacementStatus PLACED
+                    puts "  [$inst getName] moved to [[$gate getInst] getName]"
+                }
+                incr moved
+                break
+            }
+            # on only through a gate whose output drives this cell alone
+            set loads 0
+            foreach iterm [[$gate getNet] getITerms] {
+                if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+                    incr loads
+                }
+            }
+            if {$loads != 1} break
+            lappend chain [$gate getInst]
         }
-        if {[llength $inputs] != 1} continue
-        set gate [net_driver [[lindex $inputs 0] getNet]]
-        if {$gate eq "NULL"} continue
-        lassign [$cell getLocation] cx cy
-        lassign [[$gate getInst] getLocation] gx gy
-        set distance [expr {abs($cx - $gx) + abs($cy - $gy)}]
-        puts "[$bterm getName]: slack [format %.3f $slack], [$cell getName] [expr {$distance / [$block getDbUnitsPerMicron]}] um from [[$gate getInst] getName]"
-        if {$distance <= $far} continue
-        $cell setLocation $gx $gy
-        $cell setPlacementStatus PLACED
-        puts "  [$cell getName] moved to [[$gate getInst] getName]"
-        incr moved
     }
     return $moved
 }
