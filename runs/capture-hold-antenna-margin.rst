@@ -221,8 +221,13 @@ of it where that gate lies over 100 um away; here the driver is the
 buffer and its gate the inverter 3 um from it, so nothing moved, and its
 scaled extraction read +0.199 ns, under its margin of 0.5 ns but with no
 move to make. The long wire lies one cell further back. A move that walks
-back through such buffers and inverters to the long wire would mend it; it
-was not built or run. On the layout without the diodes the same path read
+back through such buffers and inverters to the long wire mends it
+(commit 8ac8009): in a trial of ``fill_setup`` on this ECO database, at
+four threads in a scratch folder, it moved ``rebuffer9606`` and ``_0957_``
+1,398 um to ``_0956_``, whose wire fell to 0.022 pF, and the stage's
+recheck read ``spi_miso`` at +0.539 ns with the fill's average share after
+routing (+0.199 ns on the judged layout). That layout has not been built
+in the build folder or judged. On the layout without the diodes the same path read
 +0.274 ns in ``make fill-timing``, where the repair had put no buffer
 there.
 

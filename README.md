@@ -198,8 +198,12 @@ there**: `spi_miso` reads -0.135 ns of setup with the fill extracted as
 metal (func, slow corner), because the ECO's setup repair put a buffer
 between the SPI output's inverter and its pad, so `fill_setup`'s move of
 the pad's driver found nothing to move while the gate one cell further
-back still drives the long wire; a move that walks back to that wire was
-not built. `signoff/pending` lists it, and keeps the record's
+back still drives the long wire. From commit 8ac8009 the move walks back
+through such buffers and inverters to the long wire (a trial of the stage
+in a scratch folder read `spi_miso` at +0.539 ns with the fill's average
+share, where the judged layout's stage had read +0.199 ns); main's flow
+therefore no longer builds the judged layout exactly, and the layout with
+that move has not been judged. `signoff/pending` lists the miss, and keeps the record's
 `excepted_endpoints` (15,417 against 15,389, antenna diode pins on the
 reset nets), since `runs/signoff.csv` is renewed only once everything
 passes. Variant shift, the typical corner's power runs and `make handoff`
