@@ -9,20 +9,20 @@ barberry_exc-func,bench_shift_from_ns,139386
 barberry_exc-func,bench_shift_to_ns,282568
 barberry_exc-func,bench_stress_samples_per_cycle,1
 barberry_exc-func,bench_sync_first_nonzero_cycle,81976
-barberry_exc-func,cell_area_um2,989414
+barberry_exc-func,cell_area_um2,974427
 barberry_exc-func,core_area_um2,6.2997e+06
 barberry_exc-func,die_area_um2,1.05625e+07
-barberry_exc-func,excepted_endpoints,15417
+barberry_exc-func,excepted_endpoints,15389
 barberry_exc-func,exceptions,31
-barberry_exc-func,hold_slack_ns,0.055263
+barberry_exc-func,hold_slack_ns,0.029007
 barberry_exc-func,max_delays_ns,11.574
 barberry_exc-func,multicycles,3
 barberry_exc-func,period_ns,11.574
-barberry_exc-func,power_mw,86.4147
-barberry_exc-func,setup_slack_ns,0.098459
+barberry_exc-func,power_mw,86.4088
+barberry_exc-func,setup_slack_ns,0.279368
 barberry_exc-func,synth_cells,62505
-barberry_exc-func,timed_endpoints,56508
-barberry_exc-func,wire_length_um,3.39671e+06
+barberry_exc-func,timed_endpoints,56494
+barberry_exc-func,wire_length_um,3.36309e+06
 barberry_exc-shift,bench_capture_from_ns,34293.8
 barberry_exc-shift,bench_capture_to_ns,34316.9
 barberry_exc-shift,bench_cycles,30303
