@@ -175,8 +175,7 @@ check                           result
 =============================== ==============================================================
 
 Sign-off's variant func, run with ``--record`` at 14 jobs on this
-database (so that ``record`` is not applicable in it; ``runs/signoff.csv``
-is committed only once every check has passed on the layout):
+database (so that ``record`` is not applicable in it):
 
     SIGNOFF PASS barberry_exc-func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -234,9 +233,25 @@ there.
 Power and IR runs (``--only power,ir``, slow corner): capture 105.2 mW
 with 0.74% IR drop, BIST 82.2 mW with 0.74%, each 2 of 2 passed.
 
-Variant shift, the power and IR runs of the typical corner and ``make
-handoff`` had not ended when this record was last written; what ended is
-above. The run of
+Power and IR at the typical corner: func 107.0 mW with 0.56%, shift
+46.2 mW with 0.22%. ``make handoff`` wrote 15 of 15 views with 0
+failures.
+
+Variant shift, run with ``--record`` at 14 jobs after func:
+
+    SIGNOFF FAIL barberry_exc-shift (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Its 29 other checks pass, with the same slack figures as variant func
+and shift 38.2 mW with 0.23% IR drop. ``record`` failed on
+``signoff/pending`` as it stood when the run began: its two record rows
+(``setup_slack_ns``, ``excepted_endpoints``) had nothing left failing
+under them once ``--record`` took the new figures, and sign-off fails a
+row under which nothing fails. The run wrote the new figures to
+``runs/signoff.csv`` in the build folder; they are not committed, since
+``make fill-timing`` fails on this layout, so the file keeps the figures
+of the layout without the antenna diodes and the ``excepted_endpoints``
+row stays pending. ``setup_slack_ns`` (0.098 ns) lies within 0.231 ns of
+the 0.279 and 0.301 ns on record, so its row left the list. The run of
 ``make signoff``'s steps (variants func and then shift with ``--record``,
 with the project checks, the power runs and the hand-off beside them) is
 therefore still owed on this layout, and the misses of the earlier layout

@@ -206,8 +206,14 @@ therefore no longer builds the judged layout exactly, and the layout with
 that move has not been judged. `signoff/pending` lists the miss, and keeps the record's
 `excepted_endpoints` (15,417 against 15,389, antenna diode pins on the
 reset nets), since `runs/signoff.csv` is renewed only once everything
-passes. Variant shift, the typical corner's power runs and `make handoff`
-had not ended when the figures here were last written.
+passes. Variant shift ends in `SIGNOFF FAIL barberry_exc-shift: 29
+passed; failed: record`, where `record` failed only because the two record
+rows then in `signoff/pending` had nothing failing under them once
+`--record` took the new figures; its other checks pass with the same
+slack. The power and IR runs of capture (105.2 mW, 0.74%), BIST (82.2 mW,
+0.74%) and the typical corner (func 107.0 mW, 0.56%; shift 46.2 mW,
+0.22%) pass, as do `dac-timing` (65), `port-timing` (84) and `make
+handoff` (15 of 15 views).
 
 The layout without the diodes (commit 4cceff3's flow) had signed off in
 the build folder (SIGNOFF PASS in both variants, with the project checks
